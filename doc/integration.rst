@@ -133,9 +133,9 @@ together and in any order. Each must be held low for at least 16 ``clk_reg``
 cycles (64 ns), with both clocks running. After ``rst_core_n`` rises,
 ``cN_ready`` rises 7 or 8 ``clk_core`` edges later, and the first request is
 taken in slot 0 at the next edge. After ``rst_reg_n`` rises, the register
-port takes an access from the sixth or seventh ``clk_reg`` edge, and only after
-it has sampled ``reg_req`` low. The host must lower ``reg_req`` while
-``rst_reg_n`` is low. ``REG_STATUS`` bit 0 shows whether the core is in
+port takes an access from the fifth or sixth ``clk_reg`` edge. The host must
+hold ``reg_req`` low while ``rst_reg_n`` is low and may raise it in the first
+``clk_reg`` cycle after ``rst_reg_n`` rises. ``REG_STATUS`` bit 0 shows whether the core is in
 reset.
 
 7. Hand-off views

@@ -57,17 +57,20 @@ completed at its address or not done.
 Register reset clears the register block and the register side of the
 crossing, and ends any access that is in progress without an acknowledge.
 ``reg_ack`` and ``reg_rdata`` are 0 no later than three ``clk_reg`` cycles
-after ``rst_reg_n`` falls. The
-host must lower ``reg_req`` while ``rst_reg_n`` is low and keep it low for at
-least 8 ``clk_reg`` cycles after ``rst_reg_n`` rises, because the port leaves
-reset four or five edges after the pin. After register reset the port accepts an
-access only once it has sampled ``reg_req`` low, so a request that the host
-left high through the reset is never taken, and the port waits for it to
-fall.
+after ``rst_reg_n`` falls. The host must hold ``reg_req`` low while
+``rst_reg_n`` is low. It may lower ``reg_req`` in any cycle of the reset, the
+last one included, and may raise it again in the first ``clk_reg`` cycle
+after ``rst_reg_n`` rises. The port leaves reset four or five edges after the
+pin and takes such an access at its first edge out of reset. The port takes
+an access only after it has sampled ``reg_req`` low since the last access it
+took, and it keeps sampling during the reset, so a request that the port
+took before the reset and that the host left high through it is never
+taken again.
 
-A core-domain access that the core had already taken when register reset
-began is finished by the core (a write is done exactly once), and the core
-side of the crossing returns to idle. The host can not tell whether such an
+A core-domain access whose crossing request was raised before register
+reset began may still be taken by the core, and is finished by it (a
+write is done exactly once), and the core side of the crossing returns to
+idle. The host can not tell whether such an
 access took place; it must read the state back if it needs to know. A
 staging or instruction fill that a register reset interrupted must be
 started again at word 0 (part 0), because the fill rules can not see an
@@ -356,21 +359,26 @@ A sweep reads rows 0 to 255 in order. A new sweep starts when the sweep
 interval has passed since the start of the last one and the last one is
 complete, and at once after core reset. A row that the staging drain has
 written since the sweep started is skipped, because its codewords were just
-encoded. For each other row the scrubber reads the row in an idle cycle; at
-most one scrub read is in flight. If the decoder corrected a codeword and no
-codeword was uncorrectable, the corrected row is written back in a later idle
-cycle and counts in SCRUB_CORRECTED. A row with an uncorrectable codeword is
-not written and counts in SCRUB_UNCORR. At the end of a sweep SCRUB_LAST is
-set to the number of cycles since its start. With scrub enable 0, no sweep
-starts, and a sweep in progress stops after its current row.
+encoded. For each other row the scrubber reads the row in an idle cycle. It
+issues a read in every idle cycle without waiting for the results of the reads
+before it, so at most two scrub reads are in flight. If the decoder
+corrected a codeword and no codeword was uncorrectable, the corrected row is
+written back in a later idle cycle and counts in SCRUB_CORRECTED. The reads
+issued after it are dropped, and the sweep goes on with the row after the
+write-back, so each row counts at most once in a sweep. A row with an
+uncorrectable codeword is not written and counts in SCRUB_UNCORR. At the end
+of a sweep SCRUB_LAST is set to the number of cycles since its start. With
+scrub enable 0, no sweep starts, and a sweep in progress stops after its
+current row.
 
 A bank at 90% client load has about 400 idle cycles in 4,000. A sweep
-needs one for each row not written by staging plus one for each row written
-back, and after each scrub read the scrubber waits for its result, so idle
-cycles that follow a read closely are lost to it. A sweep therefore ends
-within 4,000 cycles with up to about 40 corrected rows (an estimate at three
-sigma of the idle-cycle count).
-At full load a bank has no idle cycle, and scrubbing and staging writes wait.
+needs one for each row not written by staging, plus one for each row written
+back and on average 0.2 for the reads dropped behind it. A sweep therefore
+ends within 4,000 cycles with up to about 70 corrected rows (an estimate at
+three sigma of the idle-cycle count). During a sweep the staging drain gets
+an idle cycle only when the sweep passes a row that staging wrote, while the
+last reads of the sweep are decoded, or with scrub enable 0, so a table
+written during a sweep drains mostly between sweeps. At full load a bank has no idle cycle, and scrubbing and staging writes wait.
 
 5. Partition ports
 ==================

@@ -232,8 +232,9 @@ A client read takes every cycle in which the E2 register holds a request, and
 is never delayed. Every other cycle is idle. While a sweep is in progress an
 idle cycle goes first to the scrubber's write-back and then to its next read.
 It goes to the next row write of the staging drain when no sweep is in
-progress or the scrubber has nothing to issue, which is the case while one of
-its reads is in flight. Lihir-ADM interface, section 4.2, gives this order
+progress or the scrubber has nothing to issue, which is the case in a cycle
+in which the sweep passes a row written by staging, while the last reads of
+a sweep are decoded, and while the scrub enable is 0. Lihir-ADM interface, section 4.2, gives this order
 and the outcomes where two operations meet on one row.
 
 Because the scrubber has priority during a sweep, staging traffic can never
@@ -269,44 +270,46 @@ marks every row that the staging drain writes. The scrubber passes a marked
 row in one cycle, idle or not, with no SRAM operation, because a freshly
 encoded row holds no error.
 
-At most one scrub read is in flight. A read at SRAM edge t has its corrected
-row at E5 (t+2), so the scrubber's next operation, a write-back or the next
-read, takes an idle edge t+3 or later. A write-back is followed by the next
-read at the next idle edge.
+The scrubber issues a read at every idle edge of a sweep without waiting
+for earlier results, so at most two scrub reads are in flight. A read at
+SRAM edge t has its result decoded before edge t+2. A result that calls for
+a write-back drops the reads of edges t+1 and t+2, which are read again. The
+write-back takes an idle edge t+3 or later, and reading resumes with the
+next row at the next idle edge. The row pointer is set while the write-back
+is pending, so the decoder drives no new flop.
 
 The sweep budget is derived for the target of a full sweep within 4,000
 cycles at 90% client load. A bank cycle is then idle with probability
-q = 0.1, taken as independent from cycle to cycle. The wait from an earliest
-edge to the next idle edge has a mean of (1-q)/q = 9 cycles and a variance of
-(1-q)/q\ :sup:`2` = 90. A row read without write-back costs 3 + 9 = 12 cycles
-on average and a row written back 12 + 10 = 22, so a sweep of 256 rows of
-which C are written back has a mean of 3,072 + 10C cycles and a standard
-deviation of sqrt(90 (256 + C)). The resulting lengths are listed in the
-following table (estimates from this model).
+q = 0.1, taken as independent from cycle to cycle. A sweep of R rows read,
+of which C are written back, needs N = R + 1.2 C idle cycles (one for each
+read, one for each write-back and on average 0.2 for the dropped reads). Its
+length has a mean of N/q and a standard deviation of sqrt(0.9 N)/q. The
+resulting lengths for R = 256 are listed in the following table (estimates
+from this model).
 
 =================  ===========  ==========  ==============
 Rows written back  Mean         Deviation   Mean + 3 sigma
 =================  ===========  ==========  ==============
-0                  3,072        152         3,527
-20                 3,272        158         3,745
-40                 3,472        163         3,962
-60                 3,672        169         4,178
-80                 3,872        174         4,394
+0                  2,560        152         3,015
+20                 2,800        159         3,276
+40                 3,040        165         3,536
+60                 3,280        172         3,795
+80                 3,520        178         4,054
 =================  ===========  ==========  ==============
 
-A sweep therefore fits in 4,000 cycles at three sigma with up to about 40
-rows written back, and on average with up to about 90. Rows written by the
-staging drain shorten it. Note that the interface's figure of about 80 rows
-counts idle cycles alone and leaves out the spacing of scrub reads. The
-``scrub_sweep_cycles`` figure is measured by the scrub run of the testbench,
-which therefore has at most 40 rows of a bank written back in one sweep.
+A sweep therefore fits in 4,000 cycles at three sigma with up to about 70
+rows written back, and on average with up to about 120. Rows written by the
+staging drain shorten it. The ``scrub_sweep_cycles`` figure is measured by
+the scrub run of the testbench. An earlier rule with one read in flight,
+whose next operation waited for the result, lost the idle edges that
+followed each read closely and gave 4,031 cycles in the scrub run (seed 2).
 
-During a sweep the staging drain gets only the idle edges that fall within
-two cycles after a scrub read, about 0.2 per row or 50 per sweep, and between
-sweeps it gets every idle cycle (about 50 in the remaining 500 cycles of an
-interval at three sigma, about 90 on average). A 256-row table clear at 90%
-load therefore takes about two sweep intervals to drain (estimate), and
-every row that it writes is skipped by the sweep in progress.
+During a sweep the staging drain gets only the idle cycles listed in section
+4.4, and between sweeps it gets every idle cycle (about 100 in an interval
+at 90% load). A 256-row table clear at 90% load therefore takes two to three
+sweep intervals to drain (estimate), and every row that it writes is skipped
+by the sweep in progress. With a sweep interval shorter than a sweep, the
+sweeps run back to back and the drain is held back until the load falls.
 
 4.7 Registers
 -------------
@@ -387,7 +390,11 @@ refused while any copy is pending, so a copy never takes a mixed word.
 -------------------------------
 
 The register port takes an access only after it has sampled ``reg_req`` low
-since its own reset. It captures the write flag, address and write data,
+since the last access it took. It samples ``reg_req`` during its own reset
+too, and takes nothing while in reset, so an access raised in the first
+``clk_reg`` cycle after ``rst_reg_n`` rises is taken when the port leaves
+reset, while a request held high through the reset after the port took it
+is never taken again. It captures the write flag, address and write data,
 serves ``REG_STATUS`` in its own domain, and presents every other access to
 the core by raising the request level. It raises the level only when the
 core is out of reset and the synchronized acknowledge is low. The core side
@@ -1011,11 +1018,12 @@ the run of this build.
 ==================  =====================================================  ==========  ========
 Model               Scope                                                  States      Time
 ==================  =====================================================  ==========  ========
-reg_transaction.m   four-phase host, register side, both crossing levels   2,419,086   28 s
+reg_transaction.m   four-phase host, register side, both crossing levels   6,923,676   87 s
                     seen late, core side, two-entry staging buffer with
                     two-word fills, core and register reset at any point
-bank_pipeline.m     one bank cycle by cycle, two rows, two staging         485,172     about 90 s
-                    entries, written mask, scrub read and write-back,
+bank_pipeline.m     one bank cycle by cycle, two rows, two staging         611,244     125 s
+                    entries, written mask, scrub reads in every idle
+                    cycle, dropped and read again behind a write-back,
                     client reads, upsets, core reset at any cycle
 ==================  =====================================================  ==========  ========
 
@@ -1023,13 +1031,20 @@ Both models check ownership, data, order and deadlock. The first checks that
 every access is done at most once, that read data belongs to its access or
 is an abort, and that no torn row is written. The second checks that every
 row holds its latest write, that a write-back never lands on newer data,
-that rows drain in commit order and that every sweep completes.
+that rows drain in commit order and that every sweep completes, and also
+that every idle cycle of a sweep goes to the scrubber while it has work, that
+no row is decoded twice in one sweep and that every row is decoded or
+written by staging in a complete sweep. Three broken copies of the scrub
+rule (younger reads kept, no cancel check one edge after the read, no
+restart after a write-back) each fail it.
 
 The first model found two cases that the interface did not cover, and both
 are now host rules (Lihir-ADM interface, section 1.2). A host that raised
 ``reg_req`` as soon as ``rst_reg_n`` rose, before the port had left reset
-and sampled the request low, waited forever, so the host keeps ``reg_req``
-low for 8 ``clk_reg`` cycles after register reset. A fill whose word 0 was
+and sampled the request low, waited forever. The port now samples
+``reg_req`` during its own reset as well, and the host holds it low while
+``rst_reg_n`` is low, so such an access is taken when the port leaves
+reset. The model checks that no access is taken twice. A fill whose word 0 was
 cut by register reset before the core took it, followed by word 1 and a
 commit, wrote word 0 of the earlier fill beside word 1 of the new one, so a
 fill interrupted by register reset is started again at word 0. Rules that

@@ -28,7 +28,7 @@ Run                  Checks                                                     
 ===================  ===========================================================  ==========  =======
 ``workload``         every client requests every cycle at the bank it owns;       \-          pass
                      throughput and latency figures; activity for power
-``scrub``            90% load, single and double errors injected, 256-row         R6, S3      fail
+``scrub``            90% load, single and double errors injected, 256-row         R6, S3      pass
                      clears in mid-sweep and late in a sweep; sweep figure
 ``ecc``              single errors in data and check bits of each codeword,       \-          pass
                      double errors, flags and returned data
@@ -39,28 +39,37 @@ Run                  Checks                                                     
                      refused commits, reads of rows with a write queued
 ``instr``            a write with one copy pending, parts refused, broken and     R4, S1      pass
                      incomplete fills, parity injection
-``core_reset``       core reset in mid-traffic and mid-access, access in the      R7, R8      pass
-                     first cycle after release
-``reg_reset``        register reset in mid-access, a request held high through    S5          pass
-                     the reset
+``core_reset``       core reset in mid-traffic and mid-access, a client request   R7, R8      pass
+                     in the first cycle of ``cN_ready`` and a register write in
+                     the first ``clk_reg`` cycle after release
+``reg_reset``        register reset in mid-access, a write raised in the first    S5          pass
+                     ``clk_reg`` cycle after release and read back, a request
+                     held high through the reset (never taken)
 ``both_resets``      both resets at their minimum length, staggered, over each    R7, R8      pass
                      cycle of a register transfer
 ``random``           random traffic and register accesses, two seeds              \-          pass
 ===================  ===========================================================  ==========  =======
 
-The scrub figure is 4031 cycles with seed 2 and 3741 with seed 1, with
-about 33 rows corrected in each bank during the sweep, so the target is
-missed in one of two seeds. Over 14 further seeds the sweep took 3,669 to
-4,433 cycles, and 5 of them exceed 4,000. In the sign-off bench check of commit 262d831 the scrub run fails
-only on this bound. The failing runs stand in ``signoff/pending`` with what was seen. The earlier failures of the other runs were
-faults of the bench and the model, none of the RTL. Five runs failed earlier because the model
-learnt of a register write only when its access ended, while the write can
-take effect in the core before its acknowledge. The model is now told of a
-write at its request, with the latest acknowledge that the timeout allows,
-and an access whose acknowledge came before a core reset began is taken as
-finished. In the register reset run a write is announced at its request and applied
-only when its outcome is known, because there a write cut before the core
-took it must not count. The scrub run now fails only on its own bound.
+Every run passes in the sign-off bench check of both levels. The scrub run
+gives 3,414 cycles with seed 2. With the scrubber's earlier rule of one
+read in flight it gave 4,031, over the target, and over 20 seeds of the run
+the rule now in the RTL gave 3,249 to 3,771 cycles (3,108 to 3,810 over 60
+seeds), the heaviest sweep having 60 rows written back. The register reset
+run raises a write in the first ``clk_reg`` cycle after ``rst_reg_n`` rises
+after each of its 14 resets (3 of them 3 to 5 cycles later, to meet the port
+as it leaves reset) and reads it back. The earlier failures of the other
+runs were faults of the bench and the model, none of the RTL. The model
+learns of a register write at its request, with the latest acknowledge that
+the timeout allows, because the write can take effect in the core before
+its acknowledge. In the register reset run a write is applied only when its
+outcome is known, because there a write cut before the core took it must
+not count.
+
+Two weaknesses are known. No run makes a staging write meet a scrub
+write-back on one row, so the cancelled write-back is checked only by the
+bank's Murphi model. The bench checks that an access raised in the first
+cycle after register reset is acknowledged within its timeout, not the edge
+at which the port takes it.
 
 2. Figures
 ==========
@@ -74,7 +83,7 @@ Figure                          Measurement                                     
                                 over the cycles of the full-load window
 ``latency_cycles``              cycles from the edge where a request is sampled to the edge  7         7
                                 where its response is sampled, the same for every client
-``scrub_sweep_cycles``          longest SCRUB_LAST of all banks over the scrub run           4000      4031
+``scrub_sweep_cycles``          longest SCRUB_LAST of all banks over the scrub run           4000      3414
 ==============================  ===========================================================  ========  ======
 
 3. Other checks

@@ -8,7 +8,10 @@
 -- single upset of a stored row, whether the sweep interval has passed,
 -- and a write of the scrub enable. A scrub read sampled at edge t is in
 -- the raw row register at t+1 and in the corrected row register at t+2,
--- so its write-back can use the SRAM from edge t+3 on.
+-- so its write-back can use the SRAM from edge t+3 on. The scrubber
+-- reads in every idle cycle without waiting for results, and a result
+-- that calls for a write-back drops the reads sampled at t+1 and t+2,
+-- which are read again after the write-back.
 --
 -- Row contents are a version (the commit that wrote them, modulo
 -- VERSIONS) and an error state, in which an upset turns a clean row
@@ -34,7 +37,6 @@ type
 
   Ecc_State  : enum { CLEAN, SINGLE, DOUBLE };
   User       : enum { U_NONE, U_CLIENT, U_WRITE_BACK, U_SCRUB_READ, U_STAGING };
-  Read_Stage : enum { RD_NONE, RD_RAW, RD_CORRECT };
 
   Stored : record
     version : Version;
@@ -48,10 +50,10 @@ type
     version : Version;
   end;
 
-  -- Row, data and cancel mark of the scrub read in flight, undefined
-  -- while none is in flight.
+  -- Row, data and cancel mark of a scrub read in flight, undefined
+  -- while the stage holds none.
   Scrub_Read : record
-    stage   : Read_Stage;
+    valid   : boolean;
     row     : Row;
     data    : Stored;
     cancel  : boolean;
@@ -79,7 +81,8 @@ var
   sweep        : boolean;
   scrub_next   : Pointer;
   written      : array [Row] of boolean;
-  scrub_read   : Scrub_Read;
+  read_raw     : Scrub_Read;
+  read_correct : Scrub_Read;
   write_back   : Write_Back;
 
   -- checks
@@ -87,17 +90,17 @@ var
   last_committed : array [Row] of Version;
   last_drained   : Version;
   fix_due        : array [Row] of boolean;
-  visited        : array [Row] of boolean;
+  decoded        : array [Row] of boolean;
   sweep_ended    : boolean;
   resets_on      : boolean;
 
 -- ---------------------------------------------------------------------
 -- Procedures
 -- ---------------------------------------------------------------------
-procedure clear_scrub_read();
+procedure clear_read(var stage : Scrub_Read);
 begin
-  undefine scrub_read;
-  scrub_read.stage := RD_NONE;
+  undefine stage;
+  stage.valid := false;
 end;
 
 procedure clear_write_back();
@@ -112,7 +115,7 @@ begin
   scrub_next := 0;
   for r : Row do
     written[r] := false;
-    visited[r] := false;
+    decoded[r] := false;
   end;
 end;
 
@@ -122,7 +125,8 @@ procedure core_reset_state();
 begin
   undefine queue;
   queue_len := 0;
-  clear_scrub_read();
+  clear_read(read_raw);
+  clear_read(read_correct);
   clear_write_back();
   scrub_enable := true;
   start_sweep();
@@ -180,8 +184,7 @@ ruleset client : Pointer; upset : Pointer; commit : boolean;
 
     -- Arbitration
     want_write := sweep & write_back.valid;
-    want_read  := sweep & scrub_enable & scrub_read.stage = RD_NONE
-                & !write_back.valid & scrub_next < ROWS;
+    want_read  := sweep & scrub_enable & !write_back.valid & scrub_next < ROWS;
     if want_read then
       want_read := !written[scrub_next];
     end;
@@ -202,20 +205,20 @@ ruleset client : Pointer; upset : Pointer; commit : boolean;
       user := U_NONE;
     end;
 
-    -- Progress of the sweep in an idle cycle
-    if sweep & scrub_enable & client = ROWS then
-      assert user = U_WRITE_BACK | user = U_SCRUB_READ | skip
-           | scrub_read.stage != RD_NONE | scrub_next = ROWS
-        "idle cycle without scrub progress";
+    -- Every idle cycle of a sweep goes to the scrubber while it has rows
+    -- left or a write-back pending
+    if sweep & client = ROWS then
+      if write_back.valid then
+        assert user = U_WRITE_BACK "idle cycle without the pending write-back";
+      elsif scrub_enable & scrub_next < ROWS then
+        assert user = U_SCRUB_READ | skip "idle cycle without scrub progress";
+      end;
     end;
 
     -- Pipeline moves on before the SRAM edge takes a new scrub read
-    returned := scrub_read;
-    if scrub_read.stage = RD_RAW then
-      scrub_read.stage := RD_CORRECT;
-    elsif scrub_read.stage = RD_CORRECT then
-      clear_scrub_read();
-    end;
+    returned     := read_correct;
+    read_correct := read_raw;
+    clear_read(read_raw);
 
     -- SRAM edge
     switch user
@@ -233,17 +236,14 @@ ruleset client : Pointer; upset : Pointer; commit : boolean;
         clear_write_back();
 
       case U_SCRUB_READ:
-        assert returned.stage = RD_NONE & !write_back.valid
-          "second scrub read in flight";
-        scrub_read.stage  := RD_RAW;
-        scrub_read.row    := scrub_next;
-        scrub_read.data   := sram[scrub_next];
-        scrub_read.cancel := false;
-        visited[scrub_next] := true;
-        scrub_next          := scrub_next + 1;
+        read_raw.valid  := true;
+        read_raw.row    := scrub_next;
+        read_raw.data   := sram[scrub_next];
+        read_raw.cancel := false;
+        scrub_next      := scrub_next + 1;
 
       -- The write-back goes first in a sweep, so a staging write never
-      -- finds one pending and only the read in flight needs the cancel.
+      -- finds one pending and only the reads in flight need the cancel.
       case U_STAGING:
         assert !write_back.valid "staging write with a write-back pending";
         row := head_row();
@@ -256,16 +256,17 @@ ruleset client : Pointer; upset : Pointer; commit : boolean;
         sram[row].ecc     := CLEAN;
         last_written[row] := queue[0].version;
         written[row]      := true;
-        visited[row]      := true;
         fix_due[row]      := false;
 
-        -- Cancel of the write-back of the row in flight
-        if returned.stage != RD_NONE then
+        -- Cancel of the write-back of a row in flight
+        if returned.valid then
           if returned.row = row then
             returned.cancel := true;
-            if scrub_read.stage != RD_NONE then
-              scrub_read.cancel := true;
-            end;
+          end;
+        end;
+        if read_correct.valid then
+          if read_correct.row = row then
+            read_correct.cancel := true;
           end;
         end;
 
@@ -284,26 +285,34 @@ ruleset client : Pointer; upset : Pointer; commit : boolean;
       case U_NONE:
     end;
 
-    -- Corrected row register
-    if returned.stage = RD_CORRECT then
-      if returned.data.ecc = SINGLE & !returned.cancel then
-        write_back.valid   := true;
-        write_back.row     := returned.row;
-        write_back.version := returned.data.version;
-        fix_due[returned.row] := true;
-      end;
-    end;
-
     -- Rows written by staging since the sweep began are skipped
     if skip then
       scrub_next := scrub_next + 1;
     end;
 
+    -- Corrected row register. Each row is decoded once a sweep, so it
+    -- counts once in SCRUB_CORRECTED or SCRUB_UNCORR. A write-back
+    -- drops the younger reads and restarts at the row after it.
+    if returned.valid then
+      assert !decoded[returned.row] "row decoded twice in one sweep";
+      decoded[returned.row] := true;
+      if returned.data.ecc = SINGLE & !returned.cancel then
+        write_back.valid   := true;
+        write_back.row     := returned.row;
+        write_back.version := returned.data.version;
+        fix_due[returned.row] := true;
+        cover "write-back drops a younger scrub read" read_correct.valid;
+        clear_read(read_correct);
+        clear_read(read_raw);
+        scrub_next := returned.row + 1;
+      end;
+    end;
+
     -- Sweep end and start
-    if sweep & scrub_next = ROWS & scrub_read.stage = RD_NONE
+    if sweep & scrub_next = ROWS & !read_raw.valid & !read_correct.valid
        & !write_back.valid then
       for r : Row do
-        assert visited[r] "row neither read nor written in the sweep";
+        assert decoded[r] | written[r] "row neither read nor written in the sweep";
         assert !fix_due[r] "corrected error left in a row";
       end;
       sweep       := false;
@@ -313,7 +322,7 @@ ruleset client : Pointer; upset : Pointer; commit : boolean;
 
     -- With scrub enable 0 the sweep stops once its current row is done,
     -- write-back included.
-    if sweep & !scrub_enable & scrub_read.stage = RD_NONE
+    if sweep & !scrub_enable & !read_raw.valid & !read_correct.valid
        & !write_back.valid then
       for r : Row do
         assert !fix_due[r] "corrected error left in a row";
@@ -326,13 +335,13 @@ ruleset client : Pointer; upset : Pointer; commit : boolean;
       scrub_next := 0;
       for r : Row do
         written[r] := user = U_STAGING & row = r;
-        visited[r] := written[r];
+        decoded[r] := false;
       end;
     end;
     if !sweep then
       for r : Row do
         written[r] := false;
-        visited[r] := false;
+        decoded[r] := false;
       end;
     end;
 
@@ -391,7 +400,10 @@ invariant "an empty queue leaves the last commit of each row"
     end;
 
 cover "scrub write-back cancelled by a staging write"
-  scrub_read.stage != RD_NONE & scrub_read.cancel;
+  read_correct.valid & read_correct.cancel;
+
+cover "two scrub reads in flight"
+  read_raw.valid & read_correct.valid;
 
 cover "corrected row waiting for its write-back"
   write_back.valid;
@@ -402,8 +414,8 @@ cover "sweep stopped by scrub enable 0 with a write-back pending"
 cover "row skipped by the sweep"
   sweep & scrub_next < ROWS & written[scrub_next];
 
-invariant "one scrub operation outstanding"
-  !(scrub_read.stage != RD_NONE & write_back.valid);
+invariant "no scrub read in flight with a write-back pending"
+  !(write_back.valid & (read_raw.valid | read_correct.valid));
 
 liveness "sweeps complete once core reset stays released"
   !resets_on & sweep_ended;

@@ -53,7 +53,7 @@ type
   end;
 
   Host_Phase : enum { H_IDLE, H_WAIT_ACK, H_WAIT_LOW };
-  Port_Phase : enum { P_RESET, P_WAIT_LOW, P_IDLE, P_HELD, P_BUSY, P_DONE };
+  Port_Phase : enum { P_RESET, P_IDLE, P_HELD, P_BUSY, P_DONE };
   Core_Phase : enum { C_RESET, C_WAIT_LOW, C_IDLE, C_ACK };
   Reg_Reset  : enum { RR_OFF, RR_ON, RR_RELEASE };
 
@@ -76,10 +76,12 @@ var
   host_tag    : Tag;
   host_fill   : Fill;
   host_refill : boolean;
+  host_held   : boolean;
 
   -- register port, clk_reg
   reg_reset     : Reg_Reset;
   port_phase    : Port_Phase;
+  port_armed    : boolean;
   port_rdata    : Read_Data;
   port_cack     : boolean;
   port_core_rst : boolean;
@@ -101,6 +103,7 @@ var
   fill_broken  : boolean;
 
   -- checks
+  host_taken : boolean;
   performed  : array [Tag] of boolean;
   resets_on  : boolean;
 
@@ -230,14 +233,10 @@ end;
 -- ---------------------------------------------------------------------
 procedure perform(a : Access);
 begin
-  if isundefined(a.tag) then
-    cover "core takes the reset value of the crossing" true;
-    undefine core_rdata.tag;
-  else
-    assert !performed[a.tag] "access performed twice";
-    performed[a.tag] := true;
-    core_rdata.tag   := a.tag;
-  end;
+  assert !isundefined(a.tag) "core takes the crossing before any access";
+  assert !performed[a.tag] "access performed twice";
+  performed[a.tag] := true;
+  core_rdata.tag   := a.tag;
   core_rdata.abort := false;
 
   switch a.kind
@@ -256,9 +255,11 @@ startstate "both resets released, all idle"
   host_tag    := 0;
   host_fill   := 0;
   host_refill := false;
+  host_held   := false;
 
   reg_reset     := RR_OFF;
   port_phase    := P_IDLE;
+  port_armed    := true;
   undefine port_rdata;
   port_cack     := false;
   port_core_rst := false;
@@ -273,6 +274,7 @@ startstate "both resets released, all idle"
 
   clear_staging();
 
+  host_taken := false;
   for t : Tag do
     performed[t] := false;
   end;
@@ -283,18 +285,21 @@ end;
 -- Host
 -- ---------------------------------------------------------------------
 
--- The host waits after rst_reg_n rises until the port has left reset
--- and sampled reg_req low. Raising reg_req earlier is never served.
+-- The host may raise reg_req from the first cycle after rst_reg_n
+-- rises, while the port is still in reset.
 function host_may_start() : boolean;
 begin
-  return host_phase = H_IDLE & !reg_ack()
-       & reg_reset = RR_OFF & port_phase != P_WAIT_LOW;
+  return host_phase = H_IDLE & !reg_ack() & reg_reset != RR_ON;
 end;
 
 procedure host_start(a : Access);
 begin
+  if reg_reset = RR_RELEASE then
+    cover "access raised before the port leaves reset" true;
+  end;
   host_access     := a;
   host_access.tag := host_tag;
+  host_taken          := false;
   performed[host_tag] := false;
   host_tag   := (host_tag + 1) % TAGS;
   host_phase := H_WAIT_ACK;
@@ -351,11 +356,15 @@ begin
                              & port_rdata.tag = host_access.tag)
     "read data of another access";
   undefine host_access;
+  host_taken := false;
+  host_held  := false;
   host_phase := H_WAIT_LOW;
 end;
 
+-- reg_req stays low for at least one clk_reg cycle, so the port has
+-- sampled it low before the next access
 rule "host sees acknowledge low"
-  host_phase = H_WAIT_LOW & !reg_ack()
+  host_phase = H_WAIT_LOW & !reg_ack() & port_armed
 ==>
 begin
   host_phase := H_IDLE;
@@ -369,23 +378,45 @@ begin
     host_refill := true;
   end;
   undefine host_access;
+  host_taken := false;
   host_phase := H_IDLE;
+end;
+
+-- Out of protocol: the host left reg_req high through a register reset
+-- for an access the port had taken. It is never acknowledged after the
+-- reset, so the host gives up on it and lowers the request.
+rule "host withdraws a request held through register reset"
+  host_held & reg_reset = RR_OFF & host_phase = H_WAIT_ACK
+==>
+begin
+  cover "request held through register reset withdrawn" true;
+  host_refill := true;
+  host_taken  := false;
+  host_held   := false;
+  undefine host_access;
+  host_phase  := H_WAIT_LOW;
 end;
 
 -- ---------------------------------------------------------------------
 -- Register port
 -- ---------------------------------------------------------------------
+-- Sampled in every phase, register reset included
 rule "port samples request low"
-  port_phase = P_WAIT_LOW & !host_req()
+  !port_armed & !host_req()
 ==>
 begin
-  port_phase := P_IDLE;
+  port_armed := true;
 end;
 
 rule "port takes access"
-  port_phase = P_IDLE & host_req()
+  port_phase = P_IDLE & port_armed & host_req()
 ==>
 begin
+  assert !host_taken "access taken twice";
+  assert !(core_creq & core_phase = C_IDLE)
+    "held fields change under a core capture";
+  host_taken := true;
+  port_armed := false;
   cross      := host_access;
   port_phase := P_HELD;
 end;
@@ -426,6 +457,7 @@ rule "port lowers acknowledge"
 ==>
 begin
   undefine port_rdata;
+  port_armed := true;
   port_phase := P_IDLE;
 end;
 
@@ -443,6 +475,9 @@ rule "core takes access"
   core_phase = C_IDLE & core_creq
 ==>
 begin
+  if reg_reset != RR_OFF then
+    cover "core takes an access after register reset began" true;
+  end;
   perform(cross);
   core_phase := C_ACK;
 end;
@@ -553,9 +588,10 @@ begin
   core_phase := C_WAIT_LOW;
 end;
 
--- The crossing write enable clears to a read, so a request level seen
--- late by the core can only cause a read. The port's view of core reset
--- comes up as in reset and waits for the core side to show ready.
+-- The held fields and the armed flag keep their values, so a request
+-- level seen late by the core still carries the access it was raised
+-- for. The port's view of core reset comes up as in reset and waits
+-- for the core side to show ready.
 rule "register reset asserted"
   resets_on & reg_reset = RR_OFF
 ==>
@@ -565,16 +601,20 @@ begin
   undefine port_rdata;
   port_cack     := false;
   port_core_rst := true;
-  undefine cross;
-  cross.kind    := K_READ;
 end;
 
 -- The minimum reset width covers the core side seeing the request
--- level low and lowering its acknowledge.
+-- level low and lowering its acknowledge. A host that lowers reg_req
+-- in the last cycle of the reset is still sampled by the port, which
+-- stays in reset for four more edges.
 rule "register reset pin released"
-  reg_reset = RR_ON & !host_req() & !core_creq & !cack()
+  reg_reset = RR_ON & !core_creq & !cack() & (port_armed | host_req())
 ==>
 begin
+  if host_req() & !host_taken then
+    cover "request left high through register reset before its take" true;
+  end;
+  host_held := host_req() & host_taken;
   reg_reset := RR_RELEASE;
 end;
 
@@ -583,7 +623,7 @@ rule "register port leaves reset"
 ==>
 begin
   reg_reset  := RR_OFF;
-  port_phase := P_WAIT_LOW;
+  port_phase := P_IDLE;
 end;
 
 rule "resets stay released from here on"

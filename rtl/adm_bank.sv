@@ -208,7 +208,6 @@ module adm_bank #(
         .read_grant           (grant_scrub),
         .drain_write          (grant_drain),
         .drain_row            (drain_row),
-        .result_valid         (scrub_e4),
         .result_corrected     (|corrected),
         .result_uncorrectable (|uncorrectable),
         .sweep_active         (scrub_sweep_active),

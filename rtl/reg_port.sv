@@ -83,8 +83,20 @@ module reg_port (
     logic   aborted;
     logic   local_access;
 
-    assign take         = (state == IDLE) & armed & reg_req;
+    assign take         = reset_n & (state == IDLE) & armed & reg_req;
     assign local_access = cross_addr == 16'h0000;
+
+    // armed has no reset, so a request level seen low late in the reset
+    // still counts and the host may raise reg_req as soon as the pin
+    // rises. A request left high since the last take never sets it, so
+    // that access is not taken again after the reset.
+    always_ff @(posedge clk) begin
+        if (take) begin
+            armed <= 1'b0;
+        end else if (!reg_req) begin
+            armed <= 1'b1;
+        end
+    end
 
     // Held fields have no reset. They change only when an access is
     // taken, with the core side idle, so a register reset never moves
@@ -100,7 +112,6 @@ module reg_port (
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             state         <= IDLE;
-            armed         <= 1'b0;
             aborted       <= 1'b0;
             cross_request <= 1'b0;
             reg_ack       <= 1'b0;
@@ -108,9 +119,6 @@ module reg_port (
         end else begin
             case (state)
                 IDLE: begin
-                    if (!reg_req) begin
-                        armed <= 1'b1;
-                    end
                     if (take) begin
                         state <= DECODE;
                     end

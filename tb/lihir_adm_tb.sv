@@ -220,6 +220,17 @@ module lihir_adm_tb;
   int           inflight_seen;
   int           held_seen;
   int           reg_timeout;
+  int           host_quiet;
+  bit           host_late_update;
+  bit           host_first_reg;
+  bit           host_first_core;
+  int           first_reg_raised;
+  int           first_reg_acked;
+  int           first_core_raised;
+  int           first_core_acked;
+  int           first_core_held;
+  int           reg_releases;
+  int           core_releases;
 
 
 
@@ -259,6 +270,14 @@ module lihir_adm_tb;
   bit req_sampled;
   always @(posedge clk_reg) begin
     req_sampled <= reg_req === 1'b1;
+  end
+
+  // clk_reg edges seen with each reset pin high since it last rose
+  int reg_edges_up;
+  int core_edges_up;
+  always @(posedge clk_reg) begin
+    reg_edges_up  <= rst_reg_n === 1'b1 ? reg_edges_up + 1 : 0;
+    core_edges_up <= rst_core_n === 1'b1 ? core_edges_up + 1 : 0;
   end
 
 
@@ -707,26 +726,31 @@ module lihir_adm_tb;
   // ===================================================================
   // Resets
   // ===================================================================
-  // A reset pin that changes in the same time step as a clk_core edge is
+  // A reset pin that changes in the same time step as a clock edge is
   // seen before or after the edge depending on process order, so it is
-  // moved one picosecond off the edge.
-  function automatic bit on_core_edge(realtime now);
+  // moved one picosecond off the edges of both clocks.
+  function automatic bit on_clock_edge(realtime now, real phase, real high, real low);
     longint now_ps;
     longint phase_ps;
     longint period_ps;
     longint high_ps;
     longint offset;
     now_ps    = longint'(now * 1000.0);
-    phase_ps  = longint'(core_phase * 1000.0);
-    high_ps   = longint'(core_high * 1000.0);
-    period_ps = high_ps + longint'(core_low * 1000.0);
+    phase_ps  = longint'(phase * 1000.0);
+    high_ps   = longint'(high * 1000.0);
+    period_ps = high_ps + longint'(low * 1000.0);
     if (now_ps < phase_ps) return now_ps == phase_ps;
     offset = (now_ps - phase_ps) % period_ps;
     return offset == 0 || offset == high_ps;
   endfunction
 
+  task automatic off_clock_edges();
+    while (on_clock_edge($realtime, core_phase, core_high, core_low) ||
+           on_clock_edge($realtime, reg_phase, reg_period / 2.0, reg_period / 2.0)) #1ps;
+  endtask
+
   task automatic core_reset_on();
-    if (on_core_edge($realtime)) #1ps;
+    off_clock_edges();
     rst_core_n = 1'b0;
     core_rst_active = 1'b1;
     core_fall_time = $realtime;
@@ -741,24 +765,38 @@ module lihir_adm_tb;
   endtask
 
   task automatic core_reset_off();
-    if (on_core_edge($realtime)) #1ps;
+    off_clock_edges();
     rst_core_n = 1'b1;
     core_rst_active = 1'b0;
     core_rise_time = $realtime;
     core_rise_cycle = cycle;
+    core_releases++;
     if (ready_mode == READY_FALLING) fail("cN_ready did not fall during core reset");
     ready_mode = READY_RISING;
   endtask
 
   task automatic reg_reset_on();
+    off_clock_edges();
     rst_reg_n = 1'b0;
     reg_fall_time = $realtime;
     model.reg_reset(host_access);
   endtask
 
   task automatic reg_reset_off();
+    off_clock_edges();
     rst_reg_n = 1'b1;
     reg_rise_time = $realtime;
+    reg_releases++;
+  endtask
+
+  // Returns in the time step in which the pin rises, so that an access
+  // can still be raised in the first clk_reg cycle after it
+  task automatic wait_reg_release(int releases);
+    wait (reg_releases != releases);
+  endtask
+
+  task automatic wait_core_release(int releases);
+    wait (core_releases != releases);
   endtask
 
   task automatic wait_ready();
@@ -829,19 +867,40 @@ module lihir_adm_tb;
     bit        reset_seen;
     bit        down_at_req;
     bit        down_at_ack;
+    string     raised;
     acked = 1'b0;
     rdata = '0;
+
+    // The host keeps reg_req low while rst_reg_n is low, and raises it at
+    // the earliest in the first clk_reg cycle after the pin rises, that is
+    // at the falling edge after the first rising edge that sees it high.
     @(negedge clk_reg);
-    // The host keeps reg_req low for 8 clk_reg cycles after register reset
-    while (!rst_reg_n || reg_ack === 1'b1 || $realtime - reg_rise_time < 8.0 * reg_period) @(negedge clk_reg);
+    while (!rst_reg_n || reg_ack === 1'b1 || reg_edges_up <= host_quiet ||
+           (host_first_core && core_edges_up == 0)) @(negedge clk_reg);
     acc = new(we, addr, wdata, cycle);
     pre_ok = model.peek(addr, pre);
+
+    // request timing against the resets
+    raised = "";
+    if (reg_edges_up == 1) raised = " raised in the first clk_reg cycle after rst_reg_n rose";
+    else if (reg_edges_up <= 8) raised = $sformatf(" raised %0d clk_reg cycles after rst_reg_n rose", reg_edges_up);
+    if (core_edges_up == 1) raised = {raised, raised == "" ? " raised" : " and", " in the first clk_reg cycle after rst_core_n rose"};
+    if (host_first_reg) begin
+      if (reg_edges_up != 1) fail($sformatf("bench: access to 0x%04h meant for the first clk_reg cycle after rst_reg_n rose raised %0d cycles after it", addr, reg_edges_up));
+      first_reg_raised++;
+    end
+    if (host_first_core) begin
+      if (core_edges_up != 1) fail($sformatf("bench: access to 0x%04h meant for the first clk_reg cycle after rst_core_n rose raised %0d cycles after it", addr, core_edges_up));
+      first_core_raised++;
+    end
 
     // A write can take effect in the core before its acknowledge, so the
     // model is told at the request, with the latest acknowledge the timeout
     // allows. The register reset run keeps the late update, because there a
-    // write cut before the core took it must not count.
-    early = we && test_name != "reg_reset";
+    // write cut before the core took it must not count. So do the accesses
+    // raised in the first cycle after a reset, so that one never taken leaves
+    // the model as it was.
+    early = we && test_name != "reg_reset" && !host_late_update;
     if (early) model.apply_write(addr, wdata, cycle, cycle + 5 * (reg_timeout + 4));
     else if (we) model.announce_write(addr, wdata, cycle);
     reg_we    = we;
@@ -851,6 +910,7 @@ module lihir_adm_tb;
     host_access = acc;
     t_req = $realtime;
     down_at_req = core_down();
+    if (host_first_core && down_at_req) first_core_held++;
     reset_seen = down_at_req;
     waited = 0;
     forever begin
@@ -866,12 +926,15 @@ module lihir_adm_tb;
       waited++;
       if (core_down() && acc.is_core_domain()) waited = 0;
       if (waited > reg_timeout || (!acc.is_core_domain() && waited > 10)) begin
-        fail($sformatf("no reg_ack for %s of 0x%04h", we ? "write" : "read", addr));
+        fail($sformatf("%s of 0x%04h%s not acknowledged: no reg_ack within %0d clk_reg cycles",
+                       we ? "write" : "read", addr, raised, waited));
         reg_req = 1'b0;
         host_access = null;
         return;
       end
     end
+    if (host_first_reg) first_reg_acked++;
+    if (host_first_core) first_core_acked++;
     acc.ack_cycle = cycle;
     t_ack = $realtime;
     down_at_ack = core_down();
@@ -1153,6 +1216,17 @@ module lihir_adm_tb;
     aborts_seen = 0;
     inflight_seen = 0;
     held_seen = 0;
+    host_quiet = 0;
+    host_late_update = 1'b0;
+    host_first_reg = 1'b0;
+    host_first_core = 1'b0;
+    first_reg_raised = 0;
+    first_reg_acked = 0;
+    first_core_raised = 0;
+    first_core_acked = 0;
+    first_core_held = 0;
+    reg_releases = 0;
+    core_releases = 0;
     if (!$value$plusargs("reg_timeout=%d", reg_timeout)) reg_timeout = 40;
     model = new();
   endtask
@@ -1878,6 +1952,29 @@ module lihir_adm_tb;
     rd(REG_STATUS, value);
   endtask
 
+  // A write raised in the first clk_reg cycle after a reset pin rises
+  // (later by host_quiet cycles), then read back. It must be entered no
+  // later than the time step in which the pin rises.
+  task automatic first_cycle_write(bit after_reg, bit after_core, bit [15:0] addr);
+    bit [31:0] value;
+    host_first_reg   = after_reg && host_quiet == 0;
+    host_first_core  = after_core;
+    host_late_update = 1'b1;
+    wr(addr, {24'd0, 8'($urandom)});
+    host_first_reg   = 1'b0;
+    host_first_core  = 1'b0;
+    host_late_update = 1'b0;
+    rd(addr, value);
+  endtask
+
+  function automatic void first_cycle_summary(bit need_reg, bit need_core);
+    $display("first clk_reg cycle after rst_reg_n: %0d writes raised, %0d acknowledged", first_reg_raised, first_reg_acked);
+    $display("first clk_reg cycle after rst_core_n: %0d writes raised, %0d with cN_ready low, %0d acknowledged",
+             first_core_raised, first_core_held, first_core_acked);
+    if (need_reg && first_reg_raised == 0) fail("no write was raised in the first clk_reg cycle after rst_reg_n rose");
+    if (need_core && first_core_held == 0) fail("no write was raised in the first clk_reg cycle after rst_core_n rose while cN_ready was low");
+  endfunction
+
   // ===================================================================
   // Test: core reset alone
   // ===================================================================
@@ -1893,16 +1990,26 @@ module lihir_adm_tb;
       int b;
       int s;
       int rises;
+      int releases;
       b = it % BANKS;
       s = it % SLOTS;
       rises = ready_rises;
       if (it % 5 == 2) stage_fill(b, random_row());
       wr(SLOT_SHADOW + 16'(s), {24'd0, 8'($urandom)});
+      releases = core_releases;
       fork
-        reset_victim(it, b, s);
+        begin
+          reset_victim(it, b, s);
+          // held by the port until the core is out, unless the victim
+          // still holds the port when the pin rises
+          if (core_releases == releases) begin
+            wait_core_release(releases);
+            first_cycle_write(1'b0, 1'b1, SLOT_SHADOW + 16'((s + 8) % SLOTS));
+          end
+        end
         reset_after_request(it % 14, 1'b1, 1'b0, 0, 1'b1);
       join
-      // an access held while the core is still in reset, then one right after
+      // the active table and the registers that core reset clears
       rd(SLOT_ACTIVE + 16'(s), value);
       wait_ready();
       if (ready_rises != rises + 1) fail("cN_ready did not rise once after core reset");
@@ -1915,6 +2022,7 @@ module lihir_adm_tb;
     if (aborts_seen == 0) fail("no read was seen aborted by core reset");
     if (held_seen == 0) fail("no access was seen held during core reset");
     if (slot0_requests < 4 * 15) fail("requests in the first slot after reset not sent");
+    first_cycle_summary(1'b0, 1'b1);
   endtask
 
   // ===================================================================
@@ -1933,9 +2041,14 @@ module lihir_adm_tb;
       int b;
       int s;
       bit [7:0] entry;
+      bit [15:0] spare;
       b = it % BANKS;
       s = it % SLOTS;
+      spare = SLOT_SHADOW + 16'((s + 8) % SLOTS);
       host_reset_cut = 1'b0;
+      // Every fourth write after the reset is raised a few cycles later, to
+      // meet the port as it leaves its own reset.
+      host_quiet = it % 4 == 3 ? 1 + it % 5 : 0;
       case (it % 3)
         0: begin
           rd(SLOT_SHADOW + 16'(s), previous);
@@ -1944,6 +2057,7 @@ module lihir_adm_tb;
             wr(SLOT_SHADOW + 16'(s), {24'd0, entry});
             reset_after_request(it, 1'b0, 1'b1, 0, 1'b0);
           join
+          first_cycle_write(1'b1, 1'b0, spare);
           rd_raw(SLOT_SHADOW + 16'(s), value);
           if (value[7:0] != entry && value[7:0] != previous[7:0]) begin
             fail($sformatf("SLOT_SHADOW %0d holds %h after a write cut by register reset", s, value));
@@ -1957,6 +2071,7 @@ module lihir_adm_tb;
             stage_commit(b, $urandom_range(255), $urandom_range(1, 40));
             reset_after_request(it, 1'b0, 1'b1, 0, 1'b0);
           join
+          first_cycle_write(1'b1, 1'b0, spare);
           rd_raw(bank_reg(b, STAGE_STATUS), value);
           model.take_maybe(!value[9], cycle);
           stage_status(b);
@@ -1968,35 +2083,39 @@ module lihir_adm_tb;
             rd(bank_reg(b, SCRUB_CTRL), value);
             reset_after_request(it, 1'b0, 1'b1, 0, 1'b0);
           join
+          first_cycle_write(1'b1, 1'b0, spare);
           model.take_maybe(1'b0, cycle);
           rd(bank_reg(b, SCRUB_CTRL), value);
         end
       endcase
-      if (!host_reset_cut && it < 10) begin
-        // the access finished before the reset, nothing to check
-      end
+      host_quiet = 0;
       rd(REG_STATUS, value);
     end
 
-    // a request raised during register reset and held high after it is never taken
+    // A write held high into register reset and lowered only in its last
+    // clk_reg cycle, then a new write raised in the first cycle after it.
+    // The cut write may or may not have been done.
     rd(SLOT_SHADOW + 16'd7, previous);
-    @(negedge clk_reg);
-    reg_reset_on();
-    wait_reg_cycles(3);
-    reg_we = 1'b1;
-    reg_addr = SLOT_SHADOW + 16'd7;
-    reg_wdata = {24'd0, ~previous[7:0]};
-    reg_req = 1'b1;
-    wait_reg_cycles(14);
-    reg_reset_off();
-    n = 0;
-    repeat (40) begin
-      @(negedge clk_reg);
-      if (reg_ack !== 1'b0) n++;
+    host_hold_high = 1'b1;
+    fork
+      wr(SLOT_SHADOW + 16'd7, {24'd0, ~previous[7:0]});
+      begin
+        wait (reg_req === 1'b1);
+        wait_reg_cycles(2);
+        reg_reset_on();
+        wait_reg_cycles(17);
+        reg_req = 1'b0;
+        #($urandom_range(100, 1900) / 1000.0);
+        reg_reset_off();
+      end
+    join
+    host_hold_high = 1'b0;
+    first_cycle_write(1'b1, 1'b0, SLOT_SHADOW + 16'd6);
+    rd_raw(SLOT_SHADOW + 16'd7, value);
+    if (value[7:0] != ~previous[7:0] && value[7:0] != previous[7:0]) begin
+      fail($sformatf("SLOT_SHADOW 7 holds %h after a write cut by register reset", value));
     end
-    if (n != 0) fail("request held high through register reset was acknowledged");
-    reg_req = 1'b0;
-    wait_reg_cycles(2);
+    model.take_maybe(value[7:0] == ~previous[7:0], cycle);
     rd(SLOT_SHADOW + 16'd7, value);
 
     // a commit raised before the reset and held high through it is taken at most once
@@ -2021,6 +2140,7 @@ module lihir_adm_tb;
     rd(bank_reg(2, STAGE_REFUSED), value);
     wait_drained(2);
     wait_cycles(100);
+    first_cycle_summary(1'b1, 1'b0);
   endtask
 
   // ===================================================================
@@ -2040,17 +2160,38 @@ module lihir_adm_tb;
       int s;
       int order;
       int offset;
+      int reg_seen;
+      int core_seen;
+      bit after_core;
       b = it % BANKS;
       s = (it * 7) % SLOTS;
       order = it % 3;
       offset = it / 3;
       if (it % 5 == 2) stage_fill(b, random_row());
+
+      // The first write after the resets is raised in the first clk_reg
+      // cycle after rst_reg_n rises, which for order 0 is also the first
+      // after rst_core_n. When rst_core_n rises last, every other such
+      // iteration waits for it instead, and the port holds the write until
+      // the core is out.
+      reg_seen = reg_releases;
+      core_seen = core_releases;
+      after_core = order == 2 && offset % 2 == 1;
       fork
-        reset_victim(it, b, s);
+        begin
+          reset_victim(it, b, s);
+          if (after_core) begin
+            wait_core_release(core_seen);
+            first_cycle_write(1'b0, 1'b1, SLOT_SHADOW + 16'((s + 8) % SLOTS));
+          end else begin
+            wait_reg_release(reg_seen);
+            first_cycle_write(1'b1, order == 0, SLOT_SHADOW + 16'((s + 8) % SLOTS));
+          end
+        end
         reset_after_request(offset, 1'b1, 1'b1, order == 0 ? 0 : $urandom_range(1, 6), order != 2);
       join
       model.maybe_taken = null;
-      // the first access after the register reset, held until the core is out
+      // status and the entry of the cut access after both resets
       rd(REG_STATUS, value);
       rd(SLOT_SHADOW + 16'(s), value);
       wait_ready();
@@ -2058,6 +2199,8 @@ module lihir_adm_tb;
       wait_cycles($urandom_range(30));
     end
     $display("%0d accesses cut by core reset, %0d held, %0d slot-0 requests", inflight_seen, held_seen, slot0_requests);
+    if (slot0_requests < 4 * 36) fail("requests in the first slot after reset not sent");
+    first_cycle_summary(1'b1, 1'b1);
   endtask
 
   // ===================================================================
