@@ -101,12 +101,17 @@ module instr_writer (
     // can not be applied again before all eight parts are rewritten.
     logic [247:0] buffer;
 
+    // One constant slice a part: a part select at a variable base lost
+    // parts 1 to 6 in one tool's reading of the RTL
     always_ff @(posedge clk) begin
         if (part_taken) begin
+            for (int part = 0; part < 7; part++) begin
+                if (part_index == part) begin
+                    buffer[32*part +: 32] <= write_data;
+                end
+            end
             if (part_index == 3'd7) begin
                 buffer[247:224] <= write_data[23:0];
-            end else begin
-                buffer[32*part_index +: 32] <= write_data;
             end
         end
     end
