@@ -75,6 +75,12 @@ if {$sdc_signoff} {
         # Both resets stay inactive while the chains shift.
         set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
     }
+} else {
+    # The flow's func runs leave scan_en free for hold repair of the shift
+    # paths. Their setup belongs to the shift mode and its 10 ns clock,
+    # where sign-off times it, so the flow does not repair it at 909 ps.
+    set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+    set_false_path -setup -to   [get_ports {scan_out[*]}]
 }
 
 # ---------------------------------------------------------------------

@@ -32,7 +32,11 @@ shift       10000 ps        1 (case)          1 (case)
 The flow leaves ``scan_en`` free because a clock gate whose SE input is
 held at 1 passes no clock edge in the timer. With the enable held, the
 flow would leave every register behind a clock gate untimed in shift and
-repair none of its hold paths, while sign-off times them.
+repair none of its hold paths, while sign-off times them. The flow's mode
+also takes setup from ``scan_en`` and ``scan_in`` and to ``scan_out`` out of
+the 909 ps clock, because those paths toggle only while the chains shift,
+at 10 ns, where the shift mode of sign-off times their setup. Repaired at
+909 ps, they had taken long buffer chains across the top.
 
 2. Clocks
 =========

@@ -8,8 +8,9 @@ LIHIR_ADM_SDC      ?= constraints/lihir_adm.sdc
 LIHIR_ADM_BANK_LEF ?= $(BUILD)/adm_bank/views/adm_bank.lef
 LIHIR_ADM_BANK_LIB ?= $(BUILD)/adm_bank/views/adm_bank_ss.lib
 LIHIR_ADM_SOUTH    ?= MX
-LIHIR_ADM_STRIP_ROWS ?= 37
+LIHIR_ADM_STRIP_ROWS ?= 100
 LIHIR_ADM_REPEATERS ?= 0
+LIHIR_ADM_RETURN_ROWS ?= 20
 LIHIR_ADM_SCRIPTS  := flow/lihir_adm
 
 # Own checks read the scan-stitched placement
@@ -24,7 +25,8 @@ OPENROAD           ?= openroad
 LIHIR_ADM_ENV = LIHIR_ADM_OUT=$(LIHIR_ADM_OUT) LIHIR_ADM_NETLIST=$(LIHIR_ADM_NETLIST) \
                 LIHIR_ADM_SDC=$(LIHIR_ADM_SDC) LIHIR_ADM_BANK_LEF=$(LIHIR_ADM_BANK_LEF) \
                 LIHIR_ADM_BANK_LIB=$(LIHIR_ADM_BANK_LIB) LIHIR_ADM_SOUTH=$(LIHIR_ADM_SOUTH) \
-                LIHIR_ADM_STRIP_ROWS=$(LIHIR_ADM_STRIP_ROWS) LIHIR_ADM_REPEATERS=$(LIHIR_ADM_REPEATERS)
+                LIHIR_ADM_STRIP_ROWS=$(LIHIR_ADM_STRIP_ROWS) LIHIR_ADM_REPEATERS=$(LIHIR_ADM_REPEATERS) \
+                LIHIR_ADM_RETURN_ROWS=$(LIHIR_ADM_RETURN_ROWS)
 
 # ---------------------------------------------------------------------
 # Content sums
@@ -45,8 +47,8 @@ LIHIR_ADM_COMMON := $(LIHIR_ADM_SCRIPTS)/setup.tcl $(wildcard flow/lib/*.tcl) \
 
 LIHIR_ADM_SUMMED := $(LIHIR_ADM_NETLIST) $(LIHIR_ADM_SDC) $(LIHIR_ADM_BANK_LEF) $(LIHIR_ADM_BANK_LIB) \
                     $(LIHIR_ADM_COMMON) $(wildcard $(LIHIR_ADM_SCRIPTS)/*.tcl) \
-                    $(foreach stage,1_floorplan 2_pdn 3_scan 4_gpl 5_place 6_cts,$(LIHIR_ADM_OUT)/$(stage).odb) \
-                    $(LIHIR_ADM_OUT)/5_place.def $(LIHIR_ADM_OUT)/6_cts.v
+                    $(foreach stage,1_floorplan 2_pdn 3_scan 4_gpl 5_place 6_cts 7_grt 8_route final,$(LIHIR_ADM_OUT)/$(stage).odb) \
+                    $(LIHIR_ADM_OUT)/5_place.def $(LIHIR_ADM_OUT)/6_cts.v $(LIHIR_ADM_OUT)/final.def
 
 $(foreach file,$(sort $(LIHIR_ADM_SUMMED)),$(eval $(call lihir_adm_sum_rule,$(file))))
 
@@ -55,7 +57,7 @@ lihir_adm_inputs = $(foreach file,$(LIHIR_ADM_COMMON) $(1),$(call lihir_adm_sum,
 # The orientation of the south row, the strip height and the placement
 # repeaters are settings: they count by content
 LIHIR_ADM_SETTINGS = south $(LIHIR_ADM_SOUTH) strip_rows $(LIHIR_ADM_STRIP_ROWS) \
-                     repeaters $(LIHIR_ADM_REPEATERS)
+                     repeaters $(LIHIR_ADM_REPEATERS) return_rows $(LIHIR_ADM_RETURN_ROWS)
 
 $(LIHIR_ADM_OUT)/settings: lihir_adm-always
 	@mkdir -p $(LIHIR_ADM_OUT)
@@ -116,6 +118,56 @@ $(LIHIR_ADM_OUT)/6_cts.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/5_place.odb
 
 $(LIHIR_ADM_OUT)/6_cts.def $(LIHIR_ADM_OUT)/6_cts.v: $(LIHIR_ADM_OUT)/6_cts.odb
 $(foreach corner,ss ff,$(LIHIR_ADM_OUT)/6_cts_$(corner).spef): $(LIHIR_ADM_OUT)/6_cts.odb
+
+# ---------------------------------------------------------------------
+# Route and final database
+# ---------------------------------------------------------------------
+$(LIHIR_ADM_OUT)/7_grt.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/6_cts.odb $(LIHIR_ADM_SDC) \
+                              $(LIHIR_ADM_SCRIPTS)/grt.tcl) $(LIHIR_ADM_BANK_LIBS)
+	$(call run_lihir_adm,grt,7_grt)
+
+$(LIHIR_ADM_OUT)/8_route.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/7_grt.odb $(LIHIR_ADM_SCRIPTS)/route.tcl) \
+                                $(LIHIR_ADM_BANK_LIBS)
+	$(call run_lihir_adm,route,8_route)
+
+$(LIHIR_ADM_OUT)/final.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/8_route.odb $(LIHIR_ADM_SCRIPTS)/final.tcl)
+	$(call run_lihir_adm,final,final)
+
+$(LIHIR_ADM_OUT)/final.def $(LIHIR_ADM_OUT)/final.v $(LIHIR_ADM_OUT)/final.spef: $(LIHIR_ADM_OUT)/final.odb
+
+# The partitions' layout comes from their own GDS; the copies have no
+# layout in the kit and stay empty cells
+LIHIR_ADM_BANK_GDS ?= $(BUILD)/adm_bank/final.gds
+LIHIR_ADM_LEFS     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                      $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(PLATFORM)/lef/fakeram7_64x256.lef $(LIHIR_ADM_BANK_LEF)
+LIHIR_ADM_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LIHIR_ADM_BANK_GDS)
+
+$(LIHIR_ADM_OUT)/final.gds: $(call lihir_adm_sum,$(LIHIR_ADM_OUT)/final.def) $(LIHIR_ADM_BANK_GDS) scripts/stream_gds.py
+	@$(PYTHON) scripts/stream_gds.py --def $(LIHIR_ADM_OUT)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(foreach lef,$(LIHIR_ADM_LEFS),--lef $(lef)) $(foreach gds,$(LIHIR_ADM_GDS_CELLS),--gds $(gds)) \
+	  --black-box 'fakeram.*' --out $@ > $(LIHIR_ADM_OUT)/logs/stream.log 2>&1 \
+	  || { tail -n 20 $(LIHIR_ADM_OUT)/logs/stream.log; rm -f $@; exit 1; }
+	@tail -n 1 $(LIHIR_ADM_OUT)/logs/stream.log
+
+# ---------------------------------------------------------------------
+# Routed timing and views, one session per mode and corner
+# ---------------------------------------------------------------------
+LIHIR_ADM_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,ss ff,$(LIHIR_ADM_OUT)/reports/final_$(mode)_$(corner).txt))
+
+$(LIHIR_ADM_OUT)/reports/final_%.txt: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/final.odb $(LIHIR_ADM_SDC) \
+                                        $(LIHIR_ADM_SCRIPTS)/final_timing.tcl) $(LIHIR_ADM_OUT)/final.spef $(LIHIR_ADM_BANK_LIBS)
+	$(call run_lihir_adm,final_timing,final_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
+	@head -n 1 $@
+
+LIHIR_ADM_VIEWS     := $(LIHIR_ADM_OUT)/views
+LIHIR_ADM_VIEW_LIBS := $(foreach corner,ss ff,$(LIHIR_ADM_VIEWS)/lihir_adm_$(corner).lib)
+
+$(LIHIR_ADM_VIEWS)/lihir_adm_%.lib: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/final.odb $(LIHIR_ADM_SDC) \
+                                      $(LIHIR_ADM_SCRIPTS)/views.tcl) $(LIHIR_ADM_OUT)/final.spef $(LIHIR_ADM_BANK_LIBS)
+	$(call run_lihir_adm,views,views_$*,CORNER=$*)
+
+$(LIHIR_ADM_VIEWS)/lihir_adm.lef: $(LIHIR_ADM_VIEWS)/lihir_adm_ss.lib
 
 # ---------------------------------------------------------------------
 # Placed timing, one session per mode
@@ -184,7 +236,9 @@ check-floorplan-lihir_adm: $(LIHIR_ADM_CHECK_DEF) $(LIHIR_ADM_OUT)/scan_chains.j
 # Aliases
 # ---------------------------------------------------------------------
 .PHONY: floorplan-lihir_adm pdn-lihir_adm scan-lihir_adm gpl-lihir_adm place-lihir_adm cts-lihir_adm \
-        timing-lihir_adm ir-early-lihir_adm congestion-lihir_adm image-lihir_adm layout-lihir_adm
+        timing-lihir_adm ir-early-lihir_adm congestion-lihir_adm image-lihir_adm layout-lihir_adm \
+        grt-lihir_adm route-lihir_adm final-lihir_adm gds-lihir_adm final-timing-lihir_adm \
+        views-lihir_adm routed-lihir_adm
 
 floorplan-lihir_adm:  $(LIHIR_ADM_OUT)/1_floorplan.odb
 pdn-lihir_adm:        $(LIHIR_ADM_OUT)/2_pdn.odb
@@ -196,6 +250,15 @@ timing-lihir_adm:     $(LIHIR_ADM_TIMING)
 ir-early-lihir_adm:   $(LIHIR_ADM_IR)
 congestion-lihir_adm: $(LIHIR_ADM_OUT)/reports/congestion.rpt
 image-lihir_adm:      $(LIHIR_ADM_OUT)/place.png
+grt-lihir_adm:        $(LIHIR_ADM_OUT)/7_grt.odb
+route-lihir_adm:      $(LIHIR_ADM_OUT)/8_route.odb
+final-lihir_adm:      $(LIHIR_ADM_OUT)/final.odb
+gds-lihir_adm:        $(LIHIR_ADM_OUT)/final.gds
+final-timing-lihir_adm: $(LIHIR_ADM_FINAL_TIMING)
+views-lihir_adm:      $(LIHIR_ADM_VIEW_LIBS) $(LIHIR_ADM_VIEWS)/lihir_adm.lef
+
+# Everything that sign-off reads, and the hand-off views
+routed-lihir_adm: final-lihir_adm gds-lihir_adm final-timing-lihir_adm views-lihir_adm
 
 layout-lihir_adm: place-lihir_adm timing-lihir_adm image-lihir_adm check-floorplan-lihir_adm cts-lihir_adm
 
@@ -214,7 +277,7 @@ LIHIR_ADM_FLAT_BANK_SPEF ?= $(BUILD)/adm_bank/final.spef
 
 flat_timing_env = PLATFORM=$(PLATFORM) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(LIHIR_ADM_SDC) \
                   FLAT_TOP_NETLIST=$(LIHIR_ADM_OUT)/$(LIHIR_ADM_FLAT_STAGE).v \
-                  FLAT_TOP_SPEF=$(LIHIR_ADM_OUT)/$(LIHIR_ADM_FLAT_STAGE)_$(2).spef \
+                  FLAT_TOP_SPEF=$(if $(filter final,$(LIHIR_ADM_FLAT_STAGE)),$(LIHIR_ADM_OUT)/final.spef,$(LIHIR_ADM_OUT)/$(LIHIR_ADM_FLAT_STAGE)_$(2).spef) \
                   FLAT_BANK_NETLIST=$(BUILD)/adm_bank/final.v FLAT_BANK_SPEF=$(LIHIR_ADM_FLAT_BANK_SPEF) \
                   FLAT_REPORT=$(3)/$(1)_$(2).txt FLAT_SETUP_MARGIN=$(4)
 

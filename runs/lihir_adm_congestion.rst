@@ -156,3 +156,73 @@ top's short vertical segments.
 * Return-select placement in the channel rows was not tried, because the
   partitions' pins face the strips and the channel holds only repeaters
   and clock buffers by the floorplan rules.
+
+6. Rail stacks and strip height
+===============================
+
+A picture of the overflowing gcells (``scripts/congestion_map.py``, drawn
+from the router's congestion report, horizontal overflow in red) showed the
+cause of most of the strips' overflow. With 27 um strips it lay in columns
+that run across the whole strip height at the pitch of the M7 supply
+straps, 3.84 um, and at nothing else.
+
+.. image:: images/lihir_adm_overflow_all_stacks.png
+   :width: 100%
+
+The grid joined the M2 rails to every M7 strap with a stack of vias at
+every rail, and each stack has landing pads on M3 to M6. A column of
+stacks every 3.84 um blocked the horizontal layers across the strips. The
+grid script now keeps the stacks of each rail in the client strips only at
+every eighth strap pair (30.7 um), with the rails taking turns, so that a
+column holds one stack in eight. The channels, the west strip and the rows
+within 2 um of a partition keep every stack. With every fourth strap kept
+for all rails, the overflow still showed as columns at the kept straps:
+
+.. image:: images/lihir_adm_overflow_fourth_stack.png
+   :width: 100%
+
+The trials below ran from one snapshot of the top's synthesis netlist and
+of the partition's views, with 4 threads, through placement and the
+congestion stage (``make congestion-lihir_adm`` with ``LIHIR_ADM_OUT``
+under the build folder). Overflow is the sum over M2 to M7 of the router's
+final report, and the slack is that of placement repair on global-route
+parasitics, before the clock tree, with setup repair limited to sizing.
+
+=========  =======  ===============  ==================  ===========  ============
+Trial      Strip    Rail stacks      Other change        Overflow     WNS on grt
+           rows                                          (tracks)     (ps)
+=========  =======  ===============  ==================  ===========  ============
+s100       100      every strap      none                16,151       -522.8
+s120       120      every strap      none                10,575       -523.0
+s100e      100      every strap      client registers    75,175       -646.5
+                                     held to their half
+s80e       80       every strap      the same            169,914      -685.1
+r60        100      every strap      return rows 60      36,129       -426.6
+r95        100      every strap      return rows 95      204,484      -783.7
+v100       100      every 4th        none                4,162        -263.3
+w37        37       every 8th, tu.   none                227,854      -711.2
+w65        65       every 8th, tu.   none                96,290       -631.5
+w80        80       every 8th, tu.   none                12           -669.8
+w100       100      every 8th, tu.   none                0            -443.1
+=========  =======  ===============  ==================  ===========  ============
+
+("tu." marks rails that take turns.) Two further findings came with them.
+Holding each client's registers to its half of the strip pulled the column
+selects of the far column after them, so that both full column buses
+crossed the centre line instead of one selected bus, and the count of
+crossing nets rose from 2,769 to 3,403. Spreading the return select over
+more of the strip (60 or 95 rows next to the partitions instead of 20)
+raised the overflow, so the return select stays in the 20 rows next to the
+partitions. The same trial run twice after an unrelated script change gave
+different overflow (16,151 and a run with 21% of the die above capacity),
+so a single trial's figure carries an uncertainty of that size.
+
+At the planned 37-row strips the overflow stays above 200,000 with the
+stacks thinned, since M7 at the partitions' pin edges and the strips'
+horizontal tracks are both short there (section 4). Strips of 100 rows
+(27 um) route with no overflow, w80 leaves 12 tracks, and w100 also routed
+with no overflow after the clock tree and repair at global route (7_grt),
+where w80 failed with 24.7% of the die above capacity. The strip height is
+therefore set to 100 rows, which makes the die 493.02 by 246.51 um (2:1)
+instead of 424.98 by 212.49 um, 35% more area. The plan's 47% top
+utilization is therefore not met (listed in ``signoff/pending``).

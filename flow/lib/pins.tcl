@@ -25,7 +25,9 @@ proc place_pin_groups {edge groups pitch layers low high} {
     set cursor $high
     for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
         set start [expr {min([lindex $starts $i], $cursor - [lindex $widths $i])}]
-        if {$start < $low} {
+        # A row of groups packed from low ends on low itself, give or
+        # take the rounding of the sums
+        if {$start < $low - 1e-6} {
             error "pins: [expr {$count}] groups do not fit between $low and $high at pitch $pitch"
         }
         lset starts $i $start

@@ -95,7 +95,9 @@ set copy_places [list \
     $row_height \
     [expr {($copy_rows + 1) * $row_height}]]
 
+# Each place is raised to the next one that puts the M4 pins on tracks
 foreach inst $copies y $copy_places {
+    set y [track_aligned_y $copy_master M4 $y]
     place_macro -macro_name [$inst getName] -location [list 0.0 $y] -orientation MY -exact
     $inst setPlacementStatus FIRM
 }

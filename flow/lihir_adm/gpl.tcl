@@ -87,6 +87,13 @@ set strips [dict create \
     north [list $bank_west [expr {$bank_high + $halo}] [$core xMax] [expr {$bank_high + $halo + $depth}]] \
     south [list $bank_west [expr {$bank_low - $halo - $depth}] [$core xMax] [expr {$bank_low - $halo}]]]
 
+set die      [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set bank_east [$core xMin]
+foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
+    set bank_east [expr {max($bank_east, [[$inst getBBox] xMax])}]
+}
+
 set north_cone [concat [return_cone 0] [return_cone 1]]
 set south_cone [concat [return_cone 2] [return_cone 3]]
 foreach strip {north south} cone [list $north_cone $south_cone] other [list $south_cone $north_cone] {
@@ -170,12 +177,7 @@ foreach region [$block getRegions] {
 # port nets then run along the die edge on the strips' few horizontal
 # tracks. The pins are placed again over the placed registers, each
 # client kept to its own stretch of edge above its partition column.
-set die      [$block getDieArea]
-set half_x   [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set bank_east [$core xMin]
-foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
-    set bank_east [expr {max($bank_east, [[$inst getBBox] xMax])}]
-}
+set half_x [expr {$centre_x / double($dbu)}]
 set client_spans [list \
     0 top    [expr {$bank_west / double($dbu)}] $half_x \
     1 top    $half_x [expr {$bank_east / double($dbu)}] \

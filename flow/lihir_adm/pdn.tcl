@@ -103,6 +103,83 @@ pdngen
 remove_supply_pins_except M9
 
 # ---------------------------------------------------------------------
+# Rail stacks in the rows
+# ---------------------------------------------------------------------
+# Each M2-to-M7 stack has landing pads on M3 to M6 at every rail, and a
+# strap's stacks in a column block the horizontal layers across the whole
+# strip. Stacked at every strap, they left a column of horizontal
+# overflow every 3.84 um in the client strips, and at every fourth strap
+# a column every 15.4 um. Each rail there keeps its stack at every eighth
+# strap pair, 30.7 um apart, and the rails take turns, so that a column
+# holds only one rail stack in eight.
+set rail_stack_every 8
+set core_y0 [[$block getCoreArea] yMin]
+set keep_boxes {}
+set strip_west [[$block getDieArea] xMax]
+set band_low   [[$block getDieArea] yMax]
+set band_high  [[$block getDieArea] yMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend keep_boxes $box
+    if {[[$inst getMaster] getName] eq $bank_master} {
+        set strip_west [expr {min($strip_west, [$box xMin])}]
+        set band_low   [expr {min($band_low, [$box yMin])}]
+        set band_high  [expr {max($band_high, [$box yMax])}]
+    }
+}
+# Rows within 2 um of a partition are cut short by its halo and keep
+# their stacks, as do the channels and the west strip.
+set margin [expr {round(2.0 * $dbu)}]
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6}} {
+                    continue
+                }
+                lassign [$sbox getViaXY] x y
+            } else {
+                # Pads between the cuts of a stack
+                if {[[$sbox getTechLayer] getName] ni {M3 M4 M5 M6}
+                    || [$sbox getDX] > 200 || [$sbox getDY] > 200} {
+                    continue
+                }
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            }
+            if {$x < $strip_west || ($y > $band_low - $margin && $y < $band_high + $margin)} {
+                continue
+            }
+            set inside 0
+            foreach box $keep_boxes {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                continue
+            }
+            set strap [expr {int(floor(($x / double($dbu) - $m7_first + $m7_pitch) / $m7_strap_pitch))}]
+            set rail [expr {round(($y - $core_y0) / ($row_height * $dbu)) / 2}]
+            if {($strap - $rail) % $rail_stack_every != 0} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+    }
+}
+puts "pdn: $removed rail stack shapes taken out, each rail stacked at every $rail_stack_every strap pairs"
+
+# ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
 # A grid that fails is kept apart for viewing, and the stage fails.

@@ -15,7 +15,7 @@ set design   lihir_adm
 set platform $::env(PLATFORM)
 set out      $::env(LIHIR_ADM_OUT)
 set macros   {fakeram7_64x256}
-set corner   ss
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set sdc_file $::env(LIHIR_ADM_SDC)
 set bank_lef $::env(LIHIR_ADM_BANK_LEF)
 set bank_lib $::env(LIHIR_ADM_BANK_LIB)
@@ -31,7 +31,7 @@ set_thread_count $::env(THREADS)
 set site          asap7sc7p5t
 set row_height    0.270
 set column_grid   0.432
-set strip_rows    [expr {[info exists ::env(LIHIR_ADM_STRIP_ROWS)] ? $::env(LIHIR_ADM_STRIP_ROWS) : 37}]
+set strip_rows    [expr {[info exists ::env(LIHIR_ADM_STRIP_ROWS)] ? $::env(LIHIR_ADM_STRIP_ROWS) : 100}]
 set channel_rows  37
 set channel_min   10.0
 set channel_max   12.0
@@ -57,7 +57,7 @@ set clock_layers  M4-M7
 # ---------------------------------------------------------------------
 set place_density 0.60
 set place_seed    1
-set return_rows   20
+set return_rows   [expr {[info exists ::env(LIHIR_ADM_RETURN_ROWS)] ? $::env(LIHIR_ADM_RETURN_ROWS) : 20}]
 set place_repeaters [expr {[info exists ::env(LIHIR_ADM_REPEATERS)] ? $::env(LIHIR_ADM_REPEATERS) : 0}]
 
 # ---------------------------------------------------------------------
@@ -95,12 +95,23 @@ set tree_cluster_size 20
 
 set macro_clock_lead    30.0
 set macro_clock_window  6.0
-set macro_clock_reach   80.0
+set macro_clock_reach   150.0
 set macro_tap_buffer    BUFx8_ASAP7_75t_L
 set macro_pin_buffers   {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 set hold_margin       5.0
 set macro_hold_margin 15.0
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+set extraction_rules $platform/rcx_patterns.rules
+
+# Decap cells fill the rows before detailed routing, because they draw
+# M1 that routed wires would have to clear
+set fill_cells {DECAP*_ASAP7_75t_R  FILLER*_ASAP7_75t_R
+                DECAP*_ASAP7_75t_L  FILLER*_ASAP7_75t_L
+                DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------------
 # Stage helpers
@@ -110,7 +121,7 @@ proc read_views {} {
     read_kit $platform $corner $macros
     read_lef $bank_lef
     if {$bank_lib ne ""} {
-        read_liberty $bank_lib
+        read_liberty [regsub {_ss\.lib$} $bank_lib "_$corner.lib"]
     }
 }
 

@@ -1,0 +1,54 @@
+# =====================================================================
+# grt.tcl  Global route and repair of the top
+# =====================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage_corners $out/6_cts.odb
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $tree_layers
+
+# ---------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------
+# The first route stops the stage if it ends with overflow
+global_route -congestion_report_file $out/reports/7_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_summary 7_grt_before func $out/reports/7_grt_before.txt
+
+# ---------------------------------------------------------------------
+# Repair on routed estimates
+# ---------------------------------------------------------------------
+# The tree stays as built, as after the tree
+foreach root {clk_core clk_reg} {
+    foreach net [tree_nets $root] {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+set copy_clock_pins [get_pins [lsearch -all -inline -not [macro_clock_pins] u_bank*]]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+set_clock_uncertainty -hold [expr {8.0 + $macro_hold_margin}] $copy_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $copy_clock_pins
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/7_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------
+report_corner_summary 7_grt func $out/reports/7_grt.txt
+check_macros_legal {R0 MX MY}
+check_supply_connections
+
+run_hook grt
+write_db $out/7_grt.odb
+report_design_area
