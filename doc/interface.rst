@@ -377,8 +377,10 @@ back and on average 0.2 for the reads dropped behind it. A sweep therefore
 ends within 4,000 cycles with up to about 70 corrected rows (an estimate at
 three sigma of the idle-cycle count). During a sweep the staging drain gets
 an idle cycle only when the sweep passes a row that staging wrote, while the
-last reads of the sweep are decoded, or with scrub enable 0, so a table
-written during a sweep drains mostly between sweeps. At full load a bank has no idle cycle, and scrubbing and staging writes wait.
+last reads of the sweep are decoded, or with scrub enable 0, and in each
+case only once its write buffer holds the row, which is loaded in a cycle
+without a scrub result. A table written during a sweep therefore drains
+mostly between sweeps. At full load a bank has no idle cycle, and scrubbing and staging writes wait.
 
 5. Partition ports
 ==================

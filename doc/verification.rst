@@ -51,7 +51,7 @@ Run                  Checks                                                     
 ===================  ===========================================================  ==========  =======
 
 Every run passes in the sign-off bench check of both levels. The scrub run
-gives 3,414 cycles with seed 2. With the scrubber's earlier rule of one
+gives 3,330 cycles with seed 2. With the scrubber's earlier rule of one
 read in flight it gave 4,031, over the target, and over 20 seeds of the run
 the rule now in the RTL gave 3,249 to 3,771 cycles (3,108 to 3,810 over 60
 seeds), the heaviest sweep having 60 rows written back. The register reset
@@ -65,9 +65,18 @@ its acknowledge. In the register reset run a write is applied only when its
 outcome is known, because there a write cut before the core took it must
 not count.
 
-Two weaknesses are known. No run makes a staging write meet a scrub
-write-back on one row, so the cancelled write-back is checked only by the
-bank's Murphi model. The bench checks that an access raised in the first
+The scrub run ends with a staging write that meets a scrub read on one row
+in every bank (in the decode cycle of the read, in the cycle after it, and
+on a row ahead of a write-back), and checks that each row keeps the staging
+data and that SCRUB_CORRECTED counts only the rows written back. Scratch
+copies of the RTL without either cancel check fail it. The bench drives the
+design's inputs through module-level copies that a bench event updates,
+because a write to a pin from a task of the bench's class did not wake the
+design's combinational logic in the simulator, so a flop behind an
+``assign`` sampled a stale input (seen in the mutant check's reading of the
+RTL, where every next state is an ``assign``).
+
+One weakness is known. The bench checks that an access raised in the first
 cycle after register reset is acknowledged within its timeout, not the edge
 at which the port takes it.
 
@@ -83,7 +92,7 @@ Figure                          Measurement                                     
                                 over the cycles of the full-load window
 ``latency_cycles``              cycles from the edge where a request is sampled to the edge  7         7
                                 where its response is sampled, the same for every client
-``scrub_sweep_cycles``          longest SCRUB_LAST of all banks over the scrub run           4000      3414
+``scrub_sweep_cycles``          longest SCRUB_LAST of all banks over the scrub run           4000      3330
 ==============================  ===========================================================  ========  ======
 
 3. Other checks
@@ -95,5 +104,26 @@ netlist. The four-state reset check (``scripts/reset_xcheck.py``) starts the
 RTL or a netlist from unknown state, applies both resets at their minimum
 length and requires every control output to be known afterwards. The
 Murphi models of ``model/`` check the register transaction and the bank
-pipeline (specification, section 14). Coverage and mutants are not run
-while the bench fails.
+pipeline (specification, section 14).
+
+The sign-off command's coverage and mutant checks run the same twelve runs
+on the RTL of each level. Their results on the bench of this table are
+listed below.
+
+==========  =================  ================  ===================  ==================
+Level       Lines              Branches          Mutants caught       Control mutants
+==========  =================  ================  ===================  ==================
+lihir_adm   99.65% (575/577)   99.58% (239/240)  29 of 30 (bar 26)    20 of 20 (bar 14)
+adm_bank    100% (227/227)     100% (105/105)    29 of 30 (bar 26)    20 of 20 (bar 14)
+==========  =================  ================  ===================  ==================
+
+Each survivor of the first draw got a sharper test (the scrub counters
+read exactly after a known number of errors and cleared with the rows
+clean, scrub enable 0 stopping a sweep, the staging fault sequence on all
+four banks, a sweep interval with bit 3 set). Two survivors remain within
+the bars. At the top, a staging word register clocked on the inverted edge
+captures the same data half a cycle early, and nothing reads an entry while
+it is filled, so no output shows it (reasoned, not proved). In the
+partition, bit 15 of the SCRUB_CORRECTED increment stuck at 0 shows only
+after 32,768 write-backs. The uncovered line at the top is the default arm
+of the register port's state machine, which no state reaches.

@@ -18,11 +18,17 @@ module lihir_adm_tb;
   logic         clk_reg;
   logic         rst_core_n;
   logic         rst_reg_n;
+  logic         pin_rst_core_n = 1'b1;
+  logic         pin_rst_reg_n  = 1'b1;
 
   logic         req_valid [CLIENTS];
   logic [9:0]   req_ptr   [CLIENTS];
   logic [5:0]   req_index [CLIENTS];
   logic [7:0]   req_tag   [CLIENTS];
+  logic         pin_req_valid [CLIENTS] = '{default: 1'b0};
+  logic [9:0]   pin_req_ptr   [CLIENTS] = '{default: 10'd0};
+  logic [5:0]   pin_req_index [CLIENTS] = '{default: 6'd0};
+  logic [7:0]   pin_req_tag   [CLIENTS] = '{default: 8'd0};
   wire          rsp_valid [CLIENTS];
   wire  [511:0] rsp_data  [CLIENTS];
   wire  [247:0] rsp_instr [CLIENTS];
@@ -35,6 +41,10 @@ module lihir_adm_tb;
   logic         reg_we;
   logic [15:0]  reg_addr;
   logic [31:0]  reg_wdata;
+  logic         pin_reg_req   = 1'b0;
+  logic         pin_reg_we    = 1'b0;
+  logic [15:0]  pin_reg_addr  = 16'd0;
+  logic [31:0]  pin_reg_wdata = 32'd0;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
 
@@ -43,12 +53,12 @@ module lihir_adm_tb;
   lihir_adm dut (
     .clk_core      (clk_core),
     .clk_reg       (clk_reg),
-    .rst_core_n    (rst_core_n),
-    .rst_reg_n     (rst_reg_n),
-    .c0_req_valid  (req_valid[0]),
-    .c0_req_ptr    (req_ptr[0]),
-    .c0_req_index  (req_index[0]),
-    .c0_req_tag    (req_tag[0]),
+    .rst_core_n    (pin_rst_core_n),
+    .rst_reg_n     (pin_rst_reg_n),
+    .c0_req_valid  (pin_req_valid[0]),
+    .c0_req_ptr    (pin_req_ptr[0]),
+    .c0_req_index  (pin_req_index[0]),
+    .c0_req_tag    (pin_req_tag[0]),
     .c0_rsp_valid  (rsp_valid[0]),
     .c0_rsp_data   (rsp_data[0]),
     .c0_rsp_instr  (rsp_instr[0]),
@@ -56,10 +66,10 @@ module lihir_adm_tb;
     .c0_rsp_err    (rsp_err[0]),
     .c0_slot       (slot[0]),
     .c0_ready      (ready[0]),
-    .c1_req_valid  (req_valid[1]),
-    .c1_req_ptr    (req_ptr[1]),
-    .c1_req_index  (req_index[1]),
-    .c1_req_tag    (req_tag[1]),
+    .c1_req_valid  (pin_req_valid[1]),
+    .c1_req_ptr    (pin_req_ptr[1]),
+    .c1_req_index  (pin_req_index[1]),
+    .c1_req_tag    (pin_req_tag[1]),
     .c1_rsp_valid  (rsp_valid[1]),
     .c1_rsp_data   (rsp_data[1]),
     .c1_rsp_instr  (rsp_instr[1]),
@@ -67,10 +77,10 @@ module lihir_adm_tb;
     .c1_rsp_err    (rsp_err[1]),
     .c1_slot       (slot[1]),
     .c1_ready      (ready[1]),
-    .c2_req_valid  (req_valid[2]),
-    .c2_req_ptr    (req_ptr[2]),
-    .c2_req_index  (req_index[2]),
-    .c2_req_tag    (req_tag[2]),
+    .c2_req_valid  (pin_req_valid[2]),
+    .c2_req_ptr    (pin_req_ptr[2]),
+    .c2_req_index  (pin_req_index[2]),
+    .c2_req_tag    (pin_req_tag[2]),
     .c2_rsp_valid  (rsp_valid[2]),
     .c2_rsp_data   (rsp_data[2]),
     .c2_rsp_instr  (rsp_instr[2]),
@@ -78,10 +88,10 @@ module lihir_adm_tb;
     .c2_rsp_err    (rsp_err[2]),
     .c2_slot       (slot[2]),
     .c2_ready      (ready[2]),
-    .c3_req_valid  (req_valid[3]),
-    .c3_req_ptr    (req_ptr[3]),
-    .c3_req_index  (req_index[3]),
-    .c3_req_tag    (req_tag[3]),
+    .c3_req_valid  (pin_req_valid[3]),
+    .c3_req_ptr    (pin_req_ptr[3]),
+    .c3_req_index  (pin_req_index[3]),
+    .c3_req_tag    (pin_req_tag[3]),
     .c3_rsp_valid  (rsp_valid[3]),
     .c3_rsp_data   (rsp_data[3]),
     .c3_rsp_instr  (rsp_instr[3]),
@@ -89,16 +99,40 @@ module lihir_adm_tb;
     .c3_rsp_err    (rsp_err[3]),
     .c3_slot       (slot[3]),
     .c3_ready      (ready[3]),
-    .reg_req       (reg_req),
-    .reg_we        (reg_we),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .reg_req       (pin_reg_req),
+    .reg_we        (pin_reg_we),
+    .reg_addr      (pin_reg_addr),
+    .reg_wdata     (pin_reg_wdata),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
     .scan_in       (56'd0),
     .scan_out      (scan_out)
   );
+
+  // ===================================================================
+  // Pin drive
+  // ===================================================================
+  // A write made inside a class task does not wake the DUT's combinational
+  // logic in Verilator 5, so a flop behind such logic samples a stale input.
+  // The bench sets its drive variables and raises drive_pins, and this
+  // module process copies them to the pins in the same time step.
+  event drive_pins;
+
+  always @(drive_pins) begin
+    pin_rst_core_n = rst_core_n;
+    pin_rst_reg_n  = rst_reg_n;
+    pin_reg_req    = reg_req;
+    pin_reg_we     = reg_we;
+    pin_reg_addr   = reg_addr;
+    pin_reg_wdata  = reg_wdata;
+    for (int c = 0; c < CLIENTS; c++) begin
+      pin_req_valid[c] = req_valid[c];
+      pin_req_ptr[c]   = req_ptr[c];
+      pin_req_index[c] = req_index[c];
+      pin_req_tag[c]   = req_tag[c];
+    end
+  end
 
   // ===================================================================
   // Run settings
@@ -222,6 +256,7 @@ module lihir_adm_tb;
   int           reg_timeout;
   int           host_quiet;
   bit           host_late_update;
+  bit           host_slow;
   bit           host_first_reg;
   bit           host_first_core;
   int           first_reg_raised;
@@ -370,6 +405,11 @@ module lihir_adm_tb;
   int scrub_longest;
   int scrub_sweeps;
 
+  // rows whose responses must return one known row, keyed by 256 * bank + row
+  row_t watch_data [int];
+  int   watch_hits [int];
+  int   watch_from;
+
 
 
 
@@ -402,6 +442,7 @@ module lihir_adm_tb;
     #0.1;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
+    -> drive_pins;
     void'($urandom(seed));
     $display("test %s seed %0d clk_core %0.3f ns clk_reg phase %0.3f ns", test_name, seed, core_period, reg_phase);
     ops.start_up();
@@ -660,6 +701,13 @@ module lihir_adm_tb;
                          c, rsp_tag[c]));
         end else if (accepted) begin
           model.check_response(e, rsp_data[c], rsp_instr[c], rsp_tag[c], rsp_err[c]);
+          if (watch_data.exists(256 * e.bank + e.row) && e.e0 >= watch_from) begin
+            watch_hits[256 * e.bank + e.row]++;
+            if (rsp_data[c] != watch_data[256 * e.bank + e.row] || rsp_err[c][8:0] != '0) begin
+              fail($sformatf("client %0d tag %0d: bank %0d row %0d does not hold its staging row",
+                             c, e.tag, e.bank, e.row));
+            end
+          end
         end else begin
           if (rsp_data[c] !== hold_data[c] || rsp_instr[c] !== hold_instr[c] ||
               rsp_tag[c] !== hold_tag[c] || rsp_err[c] !== hold_err[c]) begin
@@ -709,6 +757,7 @@ module lihir_adm_tb;
         tag_next[c]++;
       end
     end
+    -> drive_pins;
     model.end_slot(n + 1, reqs);
   endfunction
 
@@ -752,6 +801,7 @@ module lihir_adm_tb;
   task automatic core_reset_on();
     off_clock_edges();
     rst_core_n = 1'b0;
+    -> drive_pins;
     core_rst_active = 1'b1;
     core_fall_time = $realtime;
     core_fall_cycle = cycle;
@@ -767,6 +817,7 @@ module lihir_adm_tb;
   task automatic core_reset_off();
     off_clock_edges();
     rst_core_n = 1'b1;
+    -> drive_pins;
     core_rst_active = 1'b0;
     core_rise_time = $realtime;
     core_rise_cycle = cycle;
@@ -778,6 +829,7 @@ module lihir_adm_tb;
   task automatic reg_reset_on();
     off_clock_edges();
     rst_reg_n = 1'b0;
+    -> drive_pins;
     reg_fall_time = $realtime;
     model.reg_reset(host_access);
   endtask
@@ -785,6 +837,7 @@ module lihir_adm_tb;
   task automatic reg_reset_off();
     off_clock_edges();
     rst_reg_n = 1'b1;
+    -> drive_pins;
     reg_rise_time = $realtime;
     reg_releases++;
   endtask
@@ -868,6 +921,7 @@ module lihir_adm_tb;
     bit        down_at_req;
     bit        down_at_ack;
     string     raised;
+    bit        judged;
     acked = 1'b0;
     rdata = '0;
 
@@ -907,6 +961,7 @@ module lihir_adm_tb;
     reg_addr  = addr;
     reg_wdata = wdata;
     reg_req   = 1'b1;
+    -> drive_pins;
     host_access = acc;
     t_req = $realtime;
     down_at_req = core_down();
@@ -917,6 +972,7 @@ module lihir_adm_tb;
       @(negedge clk_reg);
       if (!rst_reg_n) begin
         if (!host_hold_high) reg_req = 1'b0;
+        -> drive_pins;
         host_access = null;
         host_reset_cut = 1'b1;
         return;
@@ -929,6 +985,7 @@ module lihir_adm_tb;
         fail($sformatf("%s of 0x%04h%s not acknowledged: no reg_ack within %0d clk_reg cycles",
                        we ? "write" : "read", addr, raised, waited));
         reg_req = 1'b0;
+        -> drive_pins;
         host_access = null;
         return;
       end
@@ -941,17 +998,32 @@ module lihir_adm_tb;
     rdata = reg_rdata;
     acked = 1'b1;
     host_access = null;
+    if (host_slow) repeat ($urandom_range(3)) @(negedge clk_reg);
+
+    // An access that no core reset has met by its acknowledge is finished.
+    // It is judged here, because a core reset that begins while reg_ack
+    // falls would clear the model before a later check.
+    judged = !raw && !(acc.is_core_domain() && (reset_seen || core_fall_time > t_req));
+    if (judged) begin
+      if (we && !early) begin
+        model.apply_write(addr, wdata, acc.req_cycle, acc.ack_cycle);
+        model.settle_write(addr);
+      end
+      else if (!we) model.check_read(addr, rdata, acc.req_cycle, acc.ack_cycle, core_state_for(t_req, t_ack));
+    end
+
     reg_req = 1'b0;
     reg_we = 1'($urandom);
     reg_addr = 16'($urandom);
     reg_wdata = $urandom;
+    -> drive_pins;
     waited = 0;
     while (reg_ack === 1'b1 && rst_reg_n && waited < 20) begin
       @(negedge clk_reg);
       waited++;
     end
     if (reg_ack === 1'b1 && rst_reg_n) fail("reg_ack stays high after reg_req fell");
-    if (raw) return;
+    if (raw || judged) return;
 
     // outcome of an access that met a core reset
     // A core reset that began after the acknowledge met a finished access
@@ -1163,6 +1235,7 @@ module lihir_adm_tb;
     reg_we = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
+    -> drive_pins;
     for (int c = 0; c < CLIENTS; c++) begin
       req_valid[c] = 1'b0;
       req_ptr[c] = '0;
@@ -1218,6 +1291,7 @@ module lihir_adm_tb;
     held_seen = 0;
     host_quiet = 0;
     host_late_update = 1'b0;
+    host_slow = 1'b0;
     host_first_reg = 1'b0;
     host_first_core = 1'b0;
     first_reg_raised = 0;
@@ -1226,6 +1300,7 @@ module lihir_adm_tb;
     first_core_acked = 0;
     first_core_held = 0;
     reg_releases = 0;
+    watch_from = NEVER;
     core_releases = 0;
     if (!$value$plusargs("reg_timeout=%d", reg_timeout)) reg_timeout = 40;
     model = new();
@@ -1498,11 +1573,141 @@ module lihir_adm_tb;
     set_load(100);
     wait_cycles(300);
     sweep_rows = 1'b0;
+    scrub_meets_staging();
 
     $display("FIGURE scrub_sweep_cycles %0d", scrub_longest);
     $display("%0d sweeps measured at 90%% load", scrub_sweeps);
     if (scrub_sweeps < 8) fail($sformatf("only %0d sweeps measured at 90%% load", scrub_sweeps));
     if (scrub_longest > 4000) fail($sformatf("scrub_sweep_cycles %0d above 4000", scrub_longest));
+  endtask
+
+  // A staging write between the scrub read of a row and its write-back
+  // cancels the write-back. The window opens only at the end of a sweep,
+  // where the drain takes the idle cycles while the last two reads are
+  // decoded, so the bank carries no client load there. Banks 0 and 3 write
+  // rows 254 and 255 while each is in its decode cycle, and bank 1 writes
+  // row 255 in the cycle after its read. Bank 2 writes row 247 in that
+  // window instead, so its write-back of row 254 goes ahead and row 255,
+  // whose result it drops, must be read again rather than skipped. Bank 0
+  // also holds twelve rows with a double error, read by exactly one sweep.
+  task automatic scrub_meets_staging();
+    bit [31:0] value;
+    int        sweeps_before;
+    int        tries;
+    row_t      data [BANKS];
+    int        inject_first [BANKS];
+    int        inject_count [BANKS];
+    int        first [BANKS];
+    int        count [BANKS];
+    int        corrected [BANKS];
+
+    inject_first = '{254, 255, 254, 254};
+    inject_count = '{2, 1, 2, 2};
+    first        = '{254, 255, 247, 254};
+    count        = '{2, 1, 1, 2};
+    corrected    = '{0, 0, 2, 0};
+    set_load(0);
+    wait_cycles(20);
+
+    // counters cleared with all rows clean, scrubbing stopped
+    for (int b = 0; b < BANKS; b++) begin
+      rd(bank_reg(b, SCRUB_CORRECTED), value);
+      if (value[15:0] == 16'd0) fail($sformatf("bench: bank %0d SCRUB_CORRECTED is 0 before its clear", b));
+      wr(bank_reg(b, SCRUB_CORRECTED), $urandom);
+      wr(bank_reg(b, SCRUB_UNCORR), $urandom);
+      scrub_stop(b, 256);
+    end
+
+    // error rows written, then the staging rows filled
+    for (int b = 0; b < BANKS; b++) begin
+      inject_rows(b, 72'(1) << (12 + 17 * b), 8'h24 << b, inject_first[b], inject_count[b]);
+    end
+    inject_rows(0, (72'(1) << 3) | (72'(1) << 70), 8'h42, 200, 12);
+    for (int b = 0; b < BANKS; b++) begin
+      wait_drained(b);
+      data[b] = random_row();
+      make_room(b);
+      stage_fill(b, data[b]);
+    end
+
+    // One sweep starts at the enable, because its interval has passed, and
+    // the commit must land well before the sweep reaches row 247.
+    for (int b = 0; b < BANKS; b++) begin
+      rd(bank_reg(b, SCRUB_STATUS), value);
+      sweeps_before = int'(value[31:16]);
+      wr(bank_reg(b, SCRUB_CTRL), {16'd24, 16'd1});
+      stage_commit(b, first[b], count[b]);
+
+      // The drain loads its write buffer only in a cycle without a scrub
+      // result, which a sweep at zero load never leaves, so a few client
+      // reads follow the commit.
+      fixed_row[b] = 10;
+      set_load(30);
+      wait_cycles(40);
+      set_load(0);
+      fixed_row[b] = -1;
+      rd(bank_reg(b, SCRUB_STATUS), value);
+      if (int'(value[31:16]) != sweeps_before || !value[0] || value[15:8] >= 8'd230) begin
+        fail($sformatf("bench: bank %0d commit landed late in the sweep (SCRUB_STATUS %h)", b, value));
+      end
+      rd(bank_reg(b, SCRUB_CTRL), value);
+      tries = 0;
+      do begin
+        rd(bank_reg(b, SCRUB_STATUS), value);
+        tries++;
+      end while (int'(value[31:16]) == sweeps_before && tries < 50);
+
+      // the next sweep, started at once, is stopped before row 200
+      scrub_stop(b, 200);
+      wr(bank_reg(b, SCRUB_CTRL), {16'(SCRUB_INTERVAL), 16'd1});
+      wait_drained(b);
+    end
+
+    // the rows read back as staged, and only bank 2 counted write-backs
+    watch_from = cycle + 1;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < count[b]; i++) begin
+        watch_data[256 * b + first[b] + i] = data[b];
+        watch_hits[256 * b + first[b] + i] = 0;
+      end
+    end
+    set_load(30);
+    for (int step = 0; step < 2; step++) begin
+      for (int b = 0; b < BANKS; b++) fixed_row[b] = first[b] + (step < count[b] ? step : 0);
+      wait_cycles(120);
+    end
+    set_load(0);
+    for (int b = 0; b < BANKS; b++) fixed_row[b] = -1;
+    wait_cycles(12);
+    foreach (watch_hits[key]) begin
+      if (watch_hits[key] == 0) fail($sformatf("bank %0d row %0d not read back after the staging write", key / 256, key % 256));
+    end
+    watch_data.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      model.banks[b].corrected_low  = corrected[b];
+      model.banks[b].corrected_high = corrected[b];
+      model.banks[b].uncorr_low     = b == 0 ? 12 : 0;
+      model.banks[b].uncorr_high    = b == 0 ? 12 : 0;
+      rd(bank_reg(b, SCRUB_CORRECTED), value);
+      rd(bank_reg(b, SCRUB_UNCORR), value);
+    end
+    $display("staging writes met scrub write-backs: %0d rows read back", watch_hits.size());
+  endtask
+
+  // Scrub enable 0, then wait until the sweep stops before the given row
+  task automatic scrub_stop(int b, int row_limit);
+    bit [31:0] value;
+    int        tries;
+    wr(bank_reg(b, SCRUB_CTRL), {16'(SCRUB_INTERVAL), 16'd0});
+    tries = 0;
+    do begin
+      rd(bank_reg(b, SCRUB_STATUS), value);
+      tries++;
+    end while (value[0] && tries < 50);
+    if (value[0]) fail($sformatf("bank %0d sweep did not stop with scrub enable 0", b));
+    if (int'(value[15:8]) > row_limit) begin
+      fail($sformatf("bench: bank %0d sweep stopped at row %0d, after row %0d", b, value[15:8], row_limit));
+    end
   endtask
 
   // ===================================================================
@@ -1680,6 +1885,9 @@ module lihir_adm_tb;
     set_load(100);
     wait_cycles(50);
 
+    // a host that keeps reg_req high for up to three cycles after reg_ack
+    host_slow = 1'b1;
+
     for (int round = 0; round < 4; round++) begin
       for (int s = 0; s < SLOTS; s++) begin
         case (round)
@@ -1731,39 +1939,43 @@ module lihir_adm_tb;
     set_load(50);
     for (int b = 0; b < BANKS; b++) stage_status(b);
 
-    // out-of-order word, then its commit refused
-    data = random_row();
-    for (int i = 0; i < 3; i++) wr(bank_reg(1, i), data[32*i +: 32]);
-    stage_status(1);
-    wr(bank_reg(1, 4), data[128 +: 32]);
-    stage_status(1);
-    stage_commit(1, 60, 1);
-    stage_status(1);
-    rd(bank_reg(1, STAGE_REFUSED), value);
+    // Fill faults and refusals in every bank. STAGE_REFUSED is read twice
+    // between refusals, so a clear that fires on a read shows.
+    for (int b = 0; b < BANKS; b++) begin
+      // out-of-order word, then its commit refused
+      data = random_row();
+      for (int i = 0; i < 3; i++) wr(bank_reg(b, i), data[32*i +: 32]);
+      stage_status(b);
+      wr(bank_reg(b, 4), data[128 +: 32]);
+      stage_status(b);
+      stage_commit(b, 60, 1);
+      stage_status(b);
+      rd(bank_reg(b, STAGE_REFUSED), value);
 
-    // a word with no entry open
-    wr(bank_reg(1, 5), $urandom);
-    stage_status(1);
-    stage_commit(1, 61, 1);
+      // a word with no entry open
+      wr(bank_reg(b, 5), $urandom);
+      stage_status(b);
+      stage_commit(b, 61, 1);
 
-    // row counts 0 and 257 refused
-    stage_fill(1, random_row());
-    stage_status(1);
-    stage_commit(1, 62, 0);
-    stage_fill(1, random_row());
-    stage_commit(1, 62, 257);
-    rd(bank_reg(1, STAGE_REFUSED), value);
-    stage_status(1);
+      // row counts 0 and 257 refused
+      stage_fill(b, random_row());
+      stage_status(b);
+      stage_commit(b, 62, 0);
+      stage_fill(b, random_row());
+      stage_commit(b, 62, 257);
+      rd(bank_reg(b, STAGE_REFUSED), value);
+      stage_status(b);
 
-    // an open entry reused by word 0, then a commit taken
-    data = random_row();
-    for (int i = 0; i < 6; i++) wr(bank_reg(1, i), $urandom);
-    stage_status(1);
-    stage_row(1, data, 40, 3);
-    stage_status(1);
-    wait_drained(1);
-    wr(bank_reg(1, STAGE_REFUSED), $urandom);
-    rd(bank_reg(1, STAGE_REFUSED), value);
+      // an open entry reused by word 0, then a commit taken
+      data = random_row();
+      for (int i = 0; i < 6; i++) wr(bank_reg(b, i), $urandom);
+      stage_status(b);
+      stage_row(b, data, 40, 3);
+      stage_status(b);
+      wait_drained(b);
+      wr(bank_reg(b, STAGE_REFUSED), $urandom);
+      rd(bank_reg(b, STAGE_REFUSED), value);
+    end
 
     // full load: reads of queued rows return the old rows, three entries fill
     saved = known_rows[1];
@@ -2105,6 +2317,7 @@ module lihir_adm_tb;
         reg_reset_on();
         wait_reg_cycles(17);
         reg_req = 1'b0;
+        -> drive_pins;
         #($urandom_range(100, 1900) / 1000.0);
         reg_reset_off();
       end
@@ -2132,6 +2345,7 @@ module lihir_adm_tb;
     end
     if (n != 0) fail("request held high through register reset was acknowledged");
     reg_req = 1'b0;
+    -> drive_pins;
     host_hold_high = 1'b0;
     wait_reg_cycles(2);
     rd_raw(bank_reg(2, STAGE_STATUS), value);
