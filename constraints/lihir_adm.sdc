@@ -152,3 +152,9 @@ set_max_delay $cross_bound -ignore_clock_latency -from [get_clocks clk_core] -to
 # The clocks are asynchronous, so no hold relation exists across them.
 set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# rst_core_n also enters the register port's own reset synchronizer on
+# clk_reg. Its budget counts from the mean clk_core arrival, which has no
+# relation to clk_reg, and that synchronizer's two stages resolve the
+# release, so the path is not timed against clk_reg.
+set_false_path -from [get_ports rst_core_n] -to [get_clocks clk_reg]

@@ -170,11 +170,17 @@ Exception                                                  Modes   Reason
                                                                    handshake, bounded (7.1)
 ``set_false_path -hold``, both ways (top)                  all     the clocks are asynchronous, so no
                                                                    hold relation exists
+``set_false_path`` from ``rst_core_n`` to ``clk_reg``        all     the register port's own reset
+(top)                                                              synchronizer resolves the release;
+                                                                   the port's budget counts from
+                                                                   ``clk_core``, unrelated to ``clk_reg``
+``set_false_path -setup`` from ``scan_en``, ``scan_in``    flow    toggle only in shift, where
+and to ``scan_out`` (top)                                          sign-off times them at 10 ns
 =========================================================  ======  ===================================
 
 The partition has one clock, so it has no crossing and no exception
-outside the test pins. No clock groups, multicycle paths or full false
-paths are used at either level.
+outside the test pins. No clock groups or multicycle paths are used at
+either level, and no false path lies inside one clock.
 
 7.1 Crossing bound
 ------------------

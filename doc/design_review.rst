@@ -77,7 +77,7 @@ recorded with that run. The findings are listed in the following table.
      - The owners are read once and the E1 grants steer the request half.
        The swap is on the 15 to 0 wrap, a status bit clears at it, and the
        control plane stops traffic to re-owned banks until then.
-     - +test=slot_commit; +test=drops
+     - +test=slot; +test=drops
    * - R6
      - At 90% load a bank has about 400 idle cycles in 4,000 (343 at three
        sigma). A 256-row clear takes 256 of them ahead of the scrubber, so
@@ -95,7 +95,7 @@ recorded with that run. The findings are listed in the following table.
      - An access in flight when core reset begins is ended by the register
        side with read data 0 and a sticky aborted bit. After its reset the
        core side takes a request only after it has seen the request low.
-     - +test=reset_core; +test=reset_both
+     - +test=core_reset; +test=both_resets
    * - R8
      - The top left reset two or three edges after the pin and the
        partitions later, while ``cN_slot`` read 0 during and after reset. A
@@ -104,7 +104,7 @@ recorded with that run. The findings are listed in the following table.
      - medium
      - All core-domain logic leaves reset on one edge, the top delaying its
        release to match, and ``cN_ready`` shows it.
-     - +test=reset_core; +test=reset_reg; +test=reset_both
+     - +test=core_reset; +test=reg_reset; +test=both_resets
    * - R9
      - At depth 3 a partition has more flops than eight chains of 400 hold,
        and twelve top core chains were 2% under the limit before scan
@@ -174,7 +174,7 @@ table.
      - high
      - Fixed. In each domain the synchronizer's output passes through two
        plain flops, and only their output is used as the synchronous reset.
-     - +test=reset_core; +test=reset_reg; +test=reset_both; the four-state
+     - +test=core_reset; +test=reg_reset; +test=both_resets; the four-state
        reset check. RTL simulation cannot show the original hazard, which
        is a race against the clock edge.
    * - S3
@@ -192,19 +192,22 @@ table.
        north strip's edge over the east column that is about 1,870 wires
        against about 1,950 free tracks.
      - high
-     - Open, and confirmed by the top's global route at the planned
-       outline: about 2,143 to 2,260 route guides cross a line just inside
-       each pin edge against 1,851 free M7 tracks a column, and the route
-       overflows (185,412 with the kept settings). The outline or the
-       crossing scheme must change before the outline is frozen.
-     - top global route (runs/)
+     - Confirmed by the top's global route at the planned outline: about
+       2,143 to 2,260 route guides cross a line just inside each pin edge
+       against 1,851 free M7 tracks a column, and the route overflowed
+       (185,412). The outline changed (L2): strips of 27 um carry more of
+       the crossing, and the top routes globally with no overflow. The
+       plan's 10 um strips and 424.98 by 212.49 um die are not met.
+     - top global route (runs/lihir_adm_congestion.rst)
    * - S5
      - A register reset in mid-access let a request that the host held high
        through the reset be presented again, and a write was repeated.
      - medium
      - Fixed. The port takes an access only after it has sampled
-       ``reg_req`` low, and the host lowers ``reg_req`` during the reset.
-     - +test=reset_reg
+       ``reg_req`` low since its last access, sampling during its reset
+       too, and the host holds ``reg_req`` low during the reset, so an
+       access raised in the first cycle after the reset is taken once.
+     - +test=reg_reset
 
 3. Layout findings
 ==================
@@ -230,3 +233,14 @@ in the following table.
      - Fixed. The check macros stand at the two ends of the logic area,
        pins facing inwards, where 37 nets or fewer cross.
      - partition global route without overflow (runs/adm_bank_route.rst)
+   * - L2
+     - The top's M2-to-M7 supply via stacks stood in columns at every M7
+       strap, 3.84 um apart, and each stack's pads on M3 to M6 blocked the
+       horizontal layers across the client strips. With 27 um strips the
+       global route still overflowed by 16,151, in those columns.
+     - high
+     - Fixed. Each rail in the client strips keeps its stack at every
+       eighth strap pair, the rails taking turns. The strips are 100 rows
+       (27 um), the die 493.02 by 246.51 um, since 37-row strips still
+       overflowed by more than 200,000 with the stacks thinned.
+     - top global route without overflow (runs/lihir_adm_congestion.rst)

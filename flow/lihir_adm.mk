@@ -11,6 +11,9 @@ LIHIR_ADM_SOUTH    ?= MX
 LIHIR_ADM_STRIP_ROWS ?= 100
 LIHIR_ADM_REPEATERS ?= 0
 LIHIR_ADM_RETURN_ROWS ?= 20
+LIHIR_ADM_PIN_GAP_ROWS ?= 4
+LIHIR_ADM_TRUNK_NDR ?= 0
+LIHIR_ADM_ROUTE_ADJUST ?= 0.2
 LIHIR_ADM_SCRIPTS  := flow/lihir_adm
 
 # Own checks read the scan-stitched placement
@@ -26,7 +29,8 @@ LIHIR_ADM_ENV = LIHIR_ADM_OUT=$(LIHIR_ADM_OUT) LIHIR_ADM_NETLIST=$(LIHIR_ADM_NET
                 LIHIR_ADM_SDC=$(LIHIR_ADM_SDC) LIHIR_ADM_BANK_LEF=$(LIHIR_ADM_BANK_LEF) \
                 LIHIR_ADM_BANK_LIB=$(LIHIR_ADM_BANK_LIB) LIHIR_ADM_SOUTH=$(LIHIR_ADM_SOUTH) \
                 LIHIR_ADM_STRIP_ROWS=$(LIHIR_ADM_STRIP_ROWS) LIHIR_ADM_REPEATERS=$(LIHIR_ADM_REPEATERS) \
-                LIHIR_ADM_RETURN_ROWS=$(LIHIR_ADM_RETURN_ROWS)
+                LIHIR_ADM_RETURN_ROWS=$(LIHIR_ADM_RETURN_ROWS) LIHIR_ADM_PIN_GAP_ROWS=$(LIHIR_ADM_PIN_GAP_ROWS) \
+                LIHIR_ADM_TRUNK_NDR=$(LIHIR_ADM_TRUNK_NDR) LIHIR_ADM_ROUTE_ADJUST=$(LIHIR_ADM_ROUTE_ADJUST)
 
 # ---------------------------------------------------------------------
 # Content sums
@@ -57,7 +61,8 @@ lihir_adm_inputs = $(foreach file,$(LIHIR_ADM_COMMON) $(1),$(call lihir_adm_sum,
 # The orientation of the south row, the strip height and the placement
 # repeaters are settings: they count by content
 LIHIR_ADM_SETTINGS = south $(LIHIR_ADM_SOUTH) strip_rows $(LIHIR_ADM_STRIP_ROWS) \
-                     repeaters $(LIHIR_ADM_REPEATERS) return_rows $(LIHIR_ADM_RETURN_ROWS)
+                     repeaters $(LIHIR_ADM_REPEATERS) return_rows $(LIHIR_ADM_RETURN_ROWS) pin_gap_rows $(LIHIR_ADM_PIN_GAP_ROWS) \
+                     trunk_ndr $(LIHIR_ADM_TRUNK_NDR) route_adjust $(LIHIR_ADM_ROUTE_ADJUST)
 
 $(LIHIR_ADM_OUT)/settings: lihir_adm-always
 	@mkdir -p $(LIHIR_ADM_OUT)

@@ -99,6 +99,7 @@ def read_lefs(paths):
                 "width": float(size.group(1)) if size else 0.0,
                 "height": float(size.group(2)) if size else 0.0,
                 "class": klass.group(1) if klass else "CORE",
+                "spacer": bool(re.search(r"CLASS\s+CORE\s+SPACER", body)),
                 "pins": pins,
             }
     return cells

@@ -37,6 +37,27 @@ set tree_options [list -buf_list $tree_buffers -root_buf $tree_root_buffer -sink
 run_hook cts_options
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
+
+# Trunk nets, those that drive only tree buffers, span up to 500 um of
+# the die and take twice the width and spacing, to halve their resistance
+if {$trunk_ndr} {
+    create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+    set trunks 0
+    foreach net [tree_nets clk_core] {
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunks
+        }
+    }
+    puts "clock: $trunks trunk nets on the wide rule"
+}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------

@@ -81,11 +81,36 @@ foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
     set bank_high [expr {max($bank_high, [$box yMax])}]
     set bank_west [expr {min($bank_west, [$box xMin])}]
 }
-set halo  [expr {round($macro_halo * $dbu)}]
+set gap   [expr {round(($macro_halo + $pin_gap_rows * $row_height) * $dbu)}]
 set depth [expr {round($return_rows * $row_height * $dbu)}]
 set strips [dict create \
-    north [list $bank_west [expr {$bank_high + $halo}] [$core xMax] [expr {$bank_high + $halo + $depth}]] \
-    south [list $bank_west [expr {$bank_low - $halo - $depth}] [$core xMax] [expr {$bank_low - $halo}]]]
+    north [list $bank_west [expr {$bank_high + $gap}] [$core xMax] [expr {$bank_high + $gap + $depth}]] \
+    south [list $bank_west [expr {$bank_low - $gap - $depth}] [$core xMax] [expr {$bank_low - $gap}]]]
+
+# ---------------------------------------------------------------------
+# Pin lanes
+# ---------------------------------------------------------------------
+# Every partition pin is reached from the strip beside it, and a return
+# select packed against the pin edge left the router no room to reach the
+# pins. Rows along each pin edge are kept free of the placed logic. The
+# blockage is soft, because the taps of those rows already stand there;
+# repair buffers may still be legalized into it.
+if {$pin_gap_rows > 0} {
+    set lane [expr {round($pin_gap_rows * $row_height * $dbu)}]
+    foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
+        set box [$inst getBBox]
+        set halo_dbu [expr {round($macro_halo * $dbu)}]
+        if {[$inst getOrient] eq "R0"} {
+            set low [expr {[$box yMax] + $halo_dbu}]
+            set blockage [odb::dbBlockage_create $block [$box xMin] $low [$box xMax] [expr {$low + $lane}]]
+        } else {
+            set high [expr {[$box yMin] - $halo_dbu}]
+            set blockage [odb::dbBlockage_create $block [$box xMin] [expr {$high - $lane}] [$box xMax] $high]
+        }
+        $blockage setSoft
+    }
+    puts "place: pin lanes of $pin_gap_rows rows along the partitions' pin edges"
+}
 
 set die      [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]

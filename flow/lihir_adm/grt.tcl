@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $tree_layers
+if {$route_adjustment > 0} {
+    set_global_routing_layer_adjustment M2-M6 $route_adjustment
+}
 
 # ---------------------------------------------------------------------
 # Global route
@@ -46,6 +49,8 @@ global_connect
 # Checks
 # ---------------------------------------------------------------------
 report_corner_summary 7_grt func $out/reports/7_grt.txt
+report_clock_figures $out/reports/7_grt_clock.txt $repair_corners $copy_clock_pins
+report_bank_clocks $out/reports/7_grt_clock.txt $repair_corners [get_pins u_bank*/clk_core]
 check_macros_legal {R0 MX MY}
 check_supply_connections
 

@@ -57,6 +57,7 @@ set clock_layers  M4-M7
 # ---------------------------------------------------------------------
 set place_density 0.60
 set place_seed    1
+set pin_gap_rows  [expr {[info exists ::env(LIHIR_ADM_PIN_GAP_ROWS)] ? $::env(LIHIR_ADM_PIN_GAP_ROWS) : 4}]
 set return_rows   [expr {[info exists ::env(LIHIR_ADM_RETURN_ROWS)] ? $::env(LIHIR_ADM_RETURN_ROWS) : 20}]
 set place_repeaters [expr {[info exists ::env(LIHIR_ADM_REPEATERS)] ? $::env(LIHIR_ADM_REPEATERS) : 0}]
 
@@ -92,6 +93,7 @@ set tree_wire_layers  {M5 M6}
 set tree_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root_buffer  BUFx12f_ASAP7_75t_L
 set tree_cluster_size 20
+set trunk_ndr [expr {[info exists ::env(LIHIR_ADM_TRUNK_NDR)] ? $::env(LIHIR_ADM_TRUNK_NDR) : 0}]
 
 set macro_clock_lead    30.0
 set macro_clock_window  6.0
@@ -106,6 +108,7 @@ set macro_hold_margin 15.0
 # Routing
 # ---------------------------------------------------------------------
 set extraction_rules $platform/rcx_patterns.rules
+set route_adjustment [expr {[info exists ::env(LIHIR_ADM_ROUTE_ADJUST)] ? $::env(LIHIR_ADM_ROUTE_ADJUST) : 0.2}]
 
 # Decap cells fill the rows before detailed routing, because they draw
 # M1 that routed wires would have to clear
