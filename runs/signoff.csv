@@ -1,0 +1,19 @@
+name,figure,value
+adm_bank,bench_cycles,22073
+adm_bank,bench_latency_cycles,7
+adm_bank,bench_load_end_ns,19870
+adm_bank,bench_load_start_ns,17112
+adm_bank,bench_response_bits_per_cycle,3040
+adm_bank,bench_scrub_sweep_cycles,3330
+adm_bank,cell_area_um2,2610.74
+adm_bank,core_area_um2,16964.8
+adm_bank,die_area_um2,17065.8
+adm_bank,excepted_endpoints,0
+adm_bank,exceptions,2
+adm_bank,hold_slack_ns,0.005164
+adm_bank,period_ns,0.909
+adm_bank,power_mw,71.3259
+adm_bank,setup_slack_ns,0.066234
+adm_bank,synth_cells,13642
+adm_bank,timed_endpoints,18997
+adm_bank,wire_length_um,146517
