@@ -154,7 +154,8 @@ set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # rst_core_n also enters the register port's own reset synchronizer on
-# clk_reg. Its budget counts from the mean clk_core arrival, which has no
-# relation to clk_reg, and that synchronizer's two stages resolve the
-# release, so the path is not timed against clk_reg.
-set_false_path -from [get_ports rst_core_n] -to [get_clocks clk_reg]
+# clk_reg. Its input delay counts from the mean clk_core arrival, about
+# 0.9 ns into the tree at the top, which the general bound of one core
+# period cannot hold. That synchronizer's two stages resolve the release,
+# which only has to settle within one clk_reg period.
+set_max_delay $reg_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_reg]

@@ -170,8 +170,8 @@ Exception                                                  Modes   Reason
                                                                    handshake, bounded (7.1)
 ``set_false_path -hold``, both ways (top)                  all     the clocks are asynchronous, so no
                                                                    hold relation exists
-``set_false_path`` from ``rst_core_n`` to ``clk_reg``        all     the register port's own reset
-(top)                                                              synchronizer resolves the release;
+``set_max_delay`` of one ``clk_reg`` period from           all     the register port's own reset
+``rst_core_n`` to ``clk_reg`` (top)                                synchronizer resolves the release;
                                                                    the port's budget counts from
                                                                    ``clk_core``, unrelated to ``clk_reg``
 ``set_false_path -setup`` from ``scan_en``, ``scan_in``    flow    toggle only in shift, where

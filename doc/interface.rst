@@ -141,18 +141,18 @@ and shows 0 while ``cN_ready`` is 0. All four clients see the same slot.
 
 The fields of a response are listed in the following table.
 
-==================  =========================================================
-Field               Value
-==================  =========================================================
-``cN_rsp_data``     row ``ptr[7:0]`` of bank ``ptr[9:8]``, corrected, as stored
-                    in the SRAM at the edge where the read was done
-``cN_rsp_instr``    entry ``index`` of the instruction copy of client N, bits
-                    247:0, as stored at the edge where the copy was read
-``cN_rsp_tag``      ``cN_req_tag`` of the request
-``cN_rsp_err[7:0]`` bit k: codeword k of the row is uncorrectable
-``cN_rsp_err[8]``   a single-bit error was corrected in at least one codeword
-``cN_rsp_err[9]``   the instruction word failed its parity check
-==================  =========================================================
+=====================  =========================================================
+Field                  Value
+=====================  =========================================================
+``cN_rsp_data``        row ``ptr[7:0]`` of bank ``ptr[9:8]``, corrected, as stored
+                       in the SRAM at the edge where the read was done
+``cN_rsp_instr``       entry ``index`` of the instruction copy of client N, bits
+                       247:0, as stored at the edge where the copy was read
+``cN_rsp_tag``         ``cN_req_tag`` of the request
+``cN_rsp_err[7:0]``    bit k: codeword k of the row is uncorrectable
+``cN_rsp_err[8]``      a single-bit error was corrected in at least one codeword
+``cN_rsp_err[9]``      the instruction word failed its parity check
+=====================  =========================================================
 
 Data word k of a row is ``cN_rsp_data[64k+63:64k]``. It is the data part of
 codeword k, a (72,64) Hsiao SEC-DED codeword. A codeword with one flipped bit
@@ -200,28 +200,28 @@ The registers of the top are listed in the following table. RW registers read
 back what was written. A counter marked "clear on write" is cleared by a
 write of any value. Bits not listed read 0.
 
-===============  ===========  ====  =========================================================
-Address          Name         Type  Contents
-===============  ===========  ====  =========================================================
-0x0000           REG_STATUS   RW    [0] core in reset (read only); [1] aborted, sticky, a
-                                    write with bit 1 set clears it
-0x0100 + s       SLOT_SHADOW  RW    shadow table entry s (0 to 15): bits [2b+1:2b] give the
-                                    owner of bank b
-0x0110 + s       SLOT_ACTIVE  R     active table entry s, same layout
-0x0120           SLOT_COMMIT  RW    a write requests a swap; read [0] swap pending
-0x0124 + N       DROP_COUNT   RW    [15:0] requests of client N dropped, saturating at
-                                    0xFFFF, clear on write
-0x0200 + p       INSTR_PART   W     part p (0 to 7) of the instruction write buffer:
-                                    instruction bits [32p+31:32p] (part 7 uses [23:0])
-0x0208           INSTR_WRITE  W     [5:0] index: apply the buffer to all four copies
-0x0209           INSTR_STATUS RW    [3:0] copies still pending; [4] fill open and complete;
-                                    [5] fill broken; [8] part refused, sticky; [9] write
-                                    refused, sticky; a write clears bits 8 and 9
-0x020A           INSTR_INJECT RW    [7:0] mask XORed into the parity bits of the next
-                                    applied write; cleared when that write is taken
-0x1000 + 0x100b  BANK_CFG     \-    register a (0x00 to 0xFF) of bank b (0 to 3), section 4
+===============  ============  ====  =========================================================
+Address          Name          Type  Contents
+===============  ============  ====  =========================================================
+0x0000           REG_STATUS    RW    [0] core in reset (read only); [1] aborted, sticky, a
+                                     write with bit 1 set clears it
+0x0100 + s       SLOT_SHADOW   RW    shadow table entry s (0 to 15): bits [2b+1:2b] give the
+                                     owner of bank b
+0x0110 + s       SLOT_ACTIVE   R     active table entry s, same layout
+0x0120           SLOT_COMMIT   RW    a write requests a swap; read [0] swap pending
+0x0124 + N       DROP_COUNT    RW    [15:0] requests of client N dropped, saturating at
+                                     0xFFFF, clear on write
+0x0200 + p       INSTR_PART    W     part p (0 to 7) of the instruction write buffer:
+                                     instruction bits [32p+31:32p] (part 7 uses [23:0])
+0x0208           INSTR_WRITE   W     [5:0] index: apply the buffer to all four copies
+0x0209           INSTR_STATUS  RW    [3:0] copies still pending; [4] fill open and complete;
+                                     [5] fill broken; [8] part refused, sticky; [9] write
+                                     refused, sticky; a write clears bits 8 and 9
+0x020A           INSTR_INJECT  RW    [7:0] mask XORed into the parity bits of the next
+                                     applied write; cleared when that write is taken
+0x1000 + 0x100b  BANK_CFG      \-    register a (0x00 to 0xFF) of bank b (0 to 3), section 4
  + a
-===============  ===========  ====  =========================================================
+===============  ============  ====  =========================================================
 
 After core reset every SLOT_SHADOW and SLOT_ACTIVE entry s gives bank b to
 client (b + s) mod 4, that is entry s is ``{(3+s)%4, (2+s)%4, (1+s)%4,

@@ -51,6 +51,10 @@ Scan                  64 chains of at most 400 flops
 Cells (estimate)      about 17,600 per partition and 19,200 in the top
 ====================  ========================================================
 
+The RTL is frozen at commit ccb9968, the last change to ``rtl/``. A later
+change needs a reason from a report, a review finding or a failing test,
+and is listed with that reason in the commit that makes it.
+
 2. Clocks
 =========
 
@@ -555,23 +559,28 @@ core chains hold about 356 flops each.
 8.1 Regions
 -----------
 
-The die is a 2:1 rectangle of about 425 by 212.5 um at the planned partition
-size, fixed at RTL freeze from the measured areas at 53% utilization in the
-partitions and 47% in the top. The regions are listed in the following
-table (sizes are estimates until then).
+The die is a 2:1 rectangle of 493.02 by 246.51 um. The plan's 424.98 by
+212.49 um, with client strips of 10 um, did not route: the top's global
+route overflowed by more than 185,000 tracks, because M7 over each column
+and the strips' horizontal tracks are both short (Lihir-ADM design review,
+findings S4 and L2). The client strips are 100 rows (27 um) tall, which the
+floorplan script turns into this die by keeping the 2:1 ratio, and the
+west strip takes the width that is left. The regions are listed in the
+following table.
 
 =============  =================  =================================================================
 Region         Size (um)          Contents
 =============  =================  =================================================================
-west strip     40 x 212.5         the four instruction copies stacked against the west edge with
+west strip     108.4 x 246.5      the four instruction copies stacked against the west edge with
                                   their pins turned east (0 and 1 from the north, 2 and 3 from the
                                   south) and their E5 registers beside them; the register block and
                                   the reset synchronizers; pins of the register port, clocks,
                                   resets and scan
-north strip    385 x 10           client 0 over the west column and client 1 over the east column:
-                                  port, slot check and response registers, return select; the
-                                  request selects of banks 0 and 1
-south strip    385 x 10           clients 2 and 3, as in the north strip; the request selects of
+north strip    384.6 x 27         client 0 over the west column and client 1 over the east column:
+                                  port, slot check and response registers; the return select in the
+                                  20 rows next to the partitions, after a lane of 4 rows kept free
+                                  for the partitions' pins; the request selects of banks 0 and 1
+south strip    384.6 x 27         clients 2 and 3, as in the north strip; the request selects of
                                   banks 2 and 3
 partitions     187.0 x 91.26      ``u_bank0`` north-west and ``u_bank1`` north-east in R0,
                                   ``u_bank2`` south-west and ``u_bank3`` south-east in MX, each pin

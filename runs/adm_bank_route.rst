@@ -151,3 +151,40 @@ to the end of the logic area, away from the middle of the strap pattern.
 The power grid stage has to add strap or via density over the two check
 macros. The gate-level failures are the bench's, as listed in the pending
 file; the RTL and the netlist are proved equal by the equiv and rtl checks.
+
+Whole sign-off after the scrubber change
+========================================
+
+The scrubber's new issue rule (a read in every idle cycle) changed the
+partition's RTL, so the partition was built again from synthesis with
+``make routed-adm_bank`` and run through the whole sign-off twice: once on
+commit ccb9968 with the bench of that commit (``build/signoff/adm_bank``),
+and once with ``--record`` on commit e6b2423, after the bench's pin-drive
+fix and its new scrub and staging checks. In the second run every check
+passed except the record's own pending row, which was removed with the
+record (``runs/signoff.csv``). The figures of the second run are listed in
+the following table.
+
+===========================  =============  ====================================
+Figure                       Value          Check
+===========================  =============  ====================================
+setup slack, SS func         +66.2 ps       slack (36 items)
+hold slack, FF func          +5.2 ps        slack
+setup slack, SS shift        +3,271.3 ps    slack
+static IR drop               0.426%         ir (VSS, at most 0.5)
+power on the workload        71.3 mW        power
+placed cells                 16,188         placement
+utilization                  53.0%          placement
+lines, branches              100%, 100%     coverage
+mutants caught               90% (control   mutants
+                             95%)
+gate-level runs              24 of 24       gatesim
+DRC and LVS                  clean          drc (38 of 190 windows), lvs
+===========================  =============  ====================================
+
+Hold at the fast corner is 5.2 ps, within the 4 to 6 ps by which hold
+inside a block was seen to read worse in flat timing than alone, so flat
+timing of the top must confirm it. The outline that 53% gives at these
+sizes, measured by ``scripts/outline.py`` on the routed DEF (2,674 um2 of
+cells and taps, 6,320 um2 of macros), is 187.00 by 90.75 um, against the
+187.002 by 91.26 um in use.

@@ -27,8 +27,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # to the chip. Their offset is taken from the M7 track grid.
 set m7_tracks [[$block findTrackGrid [$tech findLayer M7]] getGridX]
 set m7_pitch  [expr {([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / double($dbu)}]
-set m7_first  [expr {[lindex $m7_tracks 1] / double($dbu)}]
 set m7_strap_pitch [expr {60 * $m7_pitch}]
+
+# The first pair stands half a pitch in from the west edge, because a
+# pair on the edge put its rail stacks among the west pins, where 380 of
+# the 605 faults left by detailed route lay
+set m7_first  [expr {[lindex $m7_tracks 1] / double($dbu) + 30 * $m7_pitch}]
 
 # The chip's bump sites, one VDD and one VSS every 50 um in each
 # direction, form a checkerboard at 25 um that is centred on the die with
