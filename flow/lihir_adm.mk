@@ -274,7 +274,7 @@ layout-lihir_adm: place-lihir_adm timing-lihir_adm image-lihir_adm check-floorpl
 # reads both levels, one session a corner and mode, and fails on any
 # negative slack or missing figure. The top's parasitics are placement
 # estimates until the top is routed.
-LIHIR_ADM_FLAT_STAGE  ?= 6_cts
+LIHIR_ADM_FLAT_STAGE  ?= final
 LIHIR_ADM_FLAT_OUT    ?= $(LIHIR_ADM_OUT)/flat
 LIHIR_ADM_FLAT_CASES  := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner)))
 LIHIR_ADM_FLAT_MARGIN ?= 0

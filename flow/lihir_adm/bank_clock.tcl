@@ -32,7 +32,9 @@ proc report_bank_clocks {file scenes pins} {
     set flops [register_clock_pins]
     set out [open $file a]
     foreach scene $scenes {
-        set view [regsub {_ss\.lib$} $bank_lib "_$scene.lib"]
+        # A session of one corner has a single scene named default
+        set view_corner [expr {$scene eq "default" ? $::corner : $scene}]
+        set view [regsub {_ss\.lib$} $bank_lib "_$view_corner.lib"]
         lassign [arrival_spread $flops $scene] mean low high
         foreach pin $pins {
             set arrival [clock_pin_arrival $pin $scene]

@@ -8,7 +8,26 @@ set mode $::env(MODE)
 read_stage $out/final.odb
 read_spef $out/final.spef
 set ::clock_tree_built 1
-read_mode_sdc $mode
+
+# In shift the case value of scan_en reaches the partitions' scan_en
+# pins, and the timer notes once (STA-3793) that it can not follow it
+# into their timing models. That note is no constraint fault; any other
+# warning still stops the stage.
+if {$mode eq "func"} {
+    read_mode_sdc $mode
+} else {
+    set ::env(SIGNOFF_MODE) $mode
+    sta::redirect_string_begin
+    read_sdc $sdc_file
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    foreach line [split $text "\n"] {
+        if {[regexp -nocase {warning|not found} $line] && ![string match "*STA-3793*" $line]} {
+            error "check: $sdc_file warns in $mode: $line"
+        }
+    }
+    read_kit_rc $platform
+}
 set_propagated_clock [all_clocks]
 
 set report $out/reports/final_${mode}_$corner.txt

@@ -3,6 +3,7 @@
 # =====================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/views.tcl
 
 # One session per corner, so that no view takes another corner's delays
 set views $out/views
