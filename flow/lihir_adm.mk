@@ -5,6 +5,7 @@
 LIHIR_ADM_OUT      ?= $(BUILD)/lihir_adm
 LIHIR_ADM_NETLIST  ?= $(BUILD)/lihir_adm/synth.v
 LIHIR_ADM_SDC      ?= constraints/lihir_adm.sdc
+LIHIR_ADM_SCAN_SDC ?= constraints/lihir_adm_scan.sdc
 LIHIR_ADM_BANK_LEF ?= $(BUILD)/adm_bank/views/adm_bank.lef
 LIHIR_ADM_BANK_LIB ?= $(BUILD)/adm_bank/views/adm_bank_ss.lib
 LIHIR_ADM_SOUTH    ?= MX
@@ -51,7 +52,7 @@ LIHIR_ADM_COMMON := $(LIHIR_ADM_SCRIPTS)/setup.tcl $(wildcard flow/lib/*.tcl) \
 
 LIHIR_ADM_SUMMED := $(LIHIR_ADM_NETLIST) $(LIHIR_ADM_SDC) $(LIHIR_ADM_BANK_LEF) $(LIHIR_ADM_BANK_LIB) \
                     $(LIHIR_ADM_COMMON) $(wildcard $(LIHIR_ADM_SCRIPTS)/*.tcl) \
-                    $(foreach stage,1_floorplan 2_pdn 3_scan 4_gpl 5_place 6_cts 7_grt 8_route final,$(LIHIR_ADM_OUT)/$(stage).odb) \
+                    $(foreach stage,1_floorplan 2_pdn 3_scan 4_gpl 5_place 6_cts 7_grt 8_route 9_eco final,$(LIHIR_ADM_OUT)/$(stage).odb) \
                     $(LIHIR_ADM_OUT)/5_place.def $(LIHIR_ADM_OUT)/6_cts.v $(LIHIR_ADM_OUT)/final.def
 
 $(foreach file,$(sort $(LIHIR_ADM_SUMMED)),$(eval $(call lihir_adm_sum_rule,$(file))))
@@ -135,7 +136,11 @@ $(LIHIR_ADM_OUT)/8_route.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/7_grt.odb
                                 $(LIHIR_ADM_BANK_LIBS)
 	$(call run_lihir_adm,route,8_route)
 
-$(LIHIR_ADM_OUT)/final.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/8_route.odb $(LIHIR_ADM_SCRIPTS)/final.tcl)
+$(LIHIR_ADM_OUT)/9_eco.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/8_route.odb $(LIHIR_ADM_SDC) \
+                              $(LIHIR_ADM_SCRIPTS)/eco.tcl) $(LIHIR_ADM_BANK_LIBS)
+	$(call run_lihir_adm,eco,9_eco)
+
+$(LIHIR_ADM_OUT)/final.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/9_eco.odb $(LIHIR_ADM_SCRIPTS)/final.tcl)
 	$(call run_lihir_adm,final,final)
 
 $(LIHIR_ADM_OUT)/final.def $(LIHIR_ADM_OUT)/final.v $(LIHIR_ADM_OUT)/final.spef: $(LIHIR_ADM_OUT)/final.odb
@@ -242,7 +247,7 @@ check-floorplan-lihir_adm: $(LIHIR_ADM_CHECK_DEF) $(LIHIR_ADM_OUT)/scan_chains.j
 # ---------------------------------------------------------------------
 .PHONY: floorplan-lihir_adm pdn-lihir_adm scan-lihir_adm gpl-lihir_adm place-lihir_adm cts-lihir_adm \
         timing-lihir_adm ir-early-lihir_adm congestion-lihir_adm image-lihir_adm layout-lihir_adm \
-        grt-lihir_adm route-lihir_adm final-lihir_adm gds-lihir_adm final-timing-lihir_adm \
+        grt-lihir_adm route-lihir_adm eco-lihir_adm final-lihir_adm gds-lihir_adm final-timing-lihir_adm \
         views-lihir_adm routed-lihir_adm
 
 floorplan-lihir_adm:  $(LIHIR_ADM_OUT)/1_floorplan.odb
@@ -257,6 +262,7 @@ congestion-lihir_adm: $(LIHIR_ADM_OUT)/reports/congestion.rpt
 image-lihir_adm:      $(LIHIR_ADM_OUT)/place.png
 grt-lihir_adm:        $(LIHIR_ADM_OUT)/7_grt.odb
 route-lihir_adm:      $(LIHIR_ADM_OUT)/8_route.odb
+eco-lihir_adm:        $(LIHIR_ADM_OUT)/9_eco.odb
 final-lihir_adm:      $(LIHIR_ADM_OUT)/final.odb
 gds-lihir_adm:        $(LIHIR_ADM_OUT)/final.gds
 final-timing-lihir_adm: $(LIHIR_ADM_FINAL_TIMING)
@@ -280,7 +286,7 @@ LIHIR_ADM_FLAT_CASES  := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode
 LIHIR_ADM_FLAT_MARGIN ?= 0
 LIHIR_ADM_FLAT_BANK_SPEF ?= $(BUILD)/adm_bank/final.spef
 
-flat_timing_env = PLATFORM=$(PLATFORM) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(LIHIR_ADM_SDC) \
+flat_timing_env = PLATFORM=$(PLATFORM) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(LIHIR_ADM_SDC) $(LIHIR_ADM_SCAN_SDC)" \
                   FLAT_TOP_NETLIST=$(LIHIR_ADM_OUT)/$(LIHIR_ADM_FLAT_STAGE).v \
                   FLAT_TOP_SPEF=$(if $(filter final,$(LIHIR_ADM_FLAT_STAGE)),$(LIHIR_ADM_OUT)/final.spef,$(LIHIR_ADM_OUT)/$(LIHIR_ADM_FLAT_STAGE)_$(2).spef) \
                   FLAT_BANK_NETLIST=$(BUILD)/adm_bank/final.v FLAT_BANK_SPEF=$(LIHIR_ADM_FLAT_BANK_SPEF) \

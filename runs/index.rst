@@ -24,9 +24,15 @@ lihir_adm  see record  global route, run c  -480.6    \-        \-         185,4
 lihir_adm  see record  global route, run d  -510.4    \-        \-         44,351    \-   \-      lihir_adm_congestion.rst
 adm_bank   438d15e     routed, GDS          +50.3     0         +10.1 FF   0         0    16,289  adm_bank_route.rst
 lihir_adm  cb4ad20     clock tree           -126.1    -1,763    +6.5 FF    \-        \-   \-      (commit message)
+lihir_adm  see record  global route, w100   -443.1    \-        \-         0         \-   \-      lihir_adm_congestion.rst
+adm_bank   e6b2423     sign-off, recorded   +66.2     0         +5.2 FF    0         0    16,188  adm_bank_route.rst
+lihir_adm  4e073a5     routed, ECO, GDS     -106.2    -3,411    +17.7 FF   0         \-   48,366  lihir_adm_route.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch
 settings (strip height, pin placement, repeaters); only the defaults of
 run c are kept in the flow. "est" marks slack that synthesis estimated
 before placement.
+
+The DRC column counts the router's own violations. The sign-off DRC deck
+found 3,732 markers in three rules on the routed top (lihir_adm_route.rst).

@@ -32,7 +32,13 @@ set top_netlist  [need_file FLAT_TOP_NETLIST]
 set top_spef     [need_file FLAT_TOP_SPEF]
 set bank_netlist [need_file FLAT_BANK_NETLIST]
 set bank_spef    [need_file FLAT_BANK_SPEF]
-set sdc_file     [need_file FLAT_SDC]
+# FLAT_SDC lists the constraint files in the order that sign-off reads them
+set sdc_files    [need FLAT_SDC]
+foreach file $sdc_files {
+    if {![file readable $file]} {
+        error "flat: FLAT_SDC $file does not exist"
+    }
+}
 set report       [need FLAT_REPORT]
 set margin       [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0.0}]
 set platform     [need PLATFORM]
@@ -64,7 +70,9 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 # The timer's note on nets without parasitics comes out while the
 # constraints are read, so they are read plainly and those nets listed
-read_sdc $sdc_file
+foreach file $sdc_files {
+    read_sdc $file
+}
 report_parasitic_annotation -report_unannotated
 set_propagated_clock [all_clocks]
 if {$margin != 0.0} {

@@ -16,12 +16,12 @@ gds   = "build/lihir_adm/final.gds"
 # ---------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/lihir_adm.sdc"]
+sdc  = ["constraints/lihir_adm.sdc", "constraints/lihir_adm_scan.sdc"]
 vars = { SIGNOFF_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/lihir_adm.sdc"]
+sdc  = ["constraints/lihir_adm.sdc", "constraints/lihir_adm_scan.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # ---------------------------------------------------------------------
@@ -76,6 +76,13 @@ scheme = "qualified"
 from   = ["u_hub.cross_rdata"]
 to     = ["u_reg_port.reg_rdata"]
 reason = "read data held by the core side until the request falls; the register side captures it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs are read only while scan_en is 1; in func they reach the partitions' scan flops, which take D, and no path of theirs is timed"
 
 # ---------------------------------------------------------------------
 # Scan

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage $out/8_route.odb
+read_stage $out/9_eco.odb
 
 # The database and the DEF come before extraction, which would drop the
 # router's patches from the wires

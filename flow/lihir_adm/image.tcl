@@ -30,4 +30,4 @@ foreach net {VDD VSS} {
         }
     }
 }
-save_image -width 2400 $::env(IMAGE_PNG)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}] $::env(IMAGE_PNG)

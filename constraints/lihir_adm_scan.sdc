@@ -1,0 +1,20 @@
+# =====================================================================
+# lihir_adm_scan.sdc  Scan paths outside the shift mode, sign-off only
+# =====================================================================
+
+# In func, scan_en is held at 0, and every scan flop then takes D, so a
+# value on SI never reaches QN (the cell's function is QN = !(SE ? SI : D)).
+# The kit's scan flops give their SI arcs no condition on SE, so the timer
+# would still time the chains at 909 ps: scan_in ports into the first
+# flops, and the last flops to scan_out, which only the shift mode reads.
+# The shift mode times all of them at 10 ns.
+set scan_mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set scan_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set scan_mode $::env(SIGNOFF_MODE)
+}
+if {$scan_mode eq "func"} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to   [get_ports {scan_out[*]}]
+}

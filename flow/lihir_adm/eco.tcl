@@ -1,0 +1,128 @@
+# =====================================================================
+# eco.tcl  Hold, slew and load repair of the routed top
+# =====================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage_corners $out/8_route.odb
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $tree_layers
+if {$route_adjustment > 0} {
+    set_global_routing_layer_adjustment M2-M6 $route_adjustment
+}
+
+# ---------------------------------------------------------------------
+# Routed parasitics
+# ---------------------------------------------------------------------
+# The extraction rules hold one model, which both corners read
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/8_route.spef
+foreach scene $repair_corners {
+    read_spef -corner $scene $out/8_route.spef
+}
+report_corner_summary 9_eco_before func $out/reports/9_eco_before.txt
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
+# The tree stays as built. Cells that are already placed keep their
+# place, so that only new and resized cells move and only their nets
+# are routed again.
+foreach root {clk_core clk_reg} {
+    foreach net [tree_nets $root] {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+
+# Sign-off read hold 8 ps worse than this session on the same routes, so
+# the margin here is wider than at global route
+set eco_hold_margin 15.0
+set copy_clock_pins [get_pins [lsearch -all -inline -not [macro_clock_pins] u_bank*]]
+set_clock_uncertainty -hold [expr {8.0 + $macro_hold_margin}] $copy_clock_pins
+repair_timing -hold -hold_margin $eco_hold_margin
+unset_clock_uncertainty -hold $copy_clock_pins
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && ![[$inst getMaster] isBlock]
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets of new, moved or resized cells lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# ---------------------------------------------------------------------
+# Route and fill
+# ---------------------------------------------------------------------
+set drc_report $out/reports/9_eco_drc.rpt
+detailed_route -output_drc $drc_report -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set violations 0
+if {[file exists $drc_report]} {
+    set in [open $drc_report]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp -nocase {^\s*violation type} $line]} {
+            incr violations
+        }
+    }
+    close $in
+}
+puts "eco: $violations violations left by the router"
+set count_file [open $out/reports/9_eco_violations.txt w]
+puts $count_file "route violations $violations"
+close $count_file
+
+# ---------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------
+check_supply_connections
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+run_hook eco
+write_db $out/9_eco.odb
+report_design_area
