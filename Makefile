@@ -67,7 +67,7 @@ ci-early: place-adm_bank synth-lihir_adm
 # ---------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run lists
 # every open item; the target fails at the end if any step failed.
-SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm signoff-adm_bank signoff-lihir_adm checks
+SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm signoff-adm_bank signoff-lihir_adm flat-timing-lihir_adm checks
 
 .PHONY: signoff signoff-adm_bank signoff-lihir_adm
 
@@ -79,10 +79,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-signoff-adm_bank: layout-adm_bank
+signoff-adm_bank: layout-adm_bank routed-adm_bank
 	$(SIGNOFF) run signoff/adm_bank.toml --out $(CI_OUT)/adm_bank
 
-signoff-lihir_adm: layout-lihir_adm
+signoff-lihir_adm: layout-lihir_adm routed-lihir_adm
 	$(SIGNOFF) run signoff/lihir_adm.toml --out $(CI_OUT)/lihir_adm
 
 # ---------------------------------------------------------------------
@@ -91,12 +91,15 @@ signoff-lihir_adm: layout-lihir_adm
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: routed-adm_bank
-	mkdir -p $(HANDOFF)/adm_bank
+handoff: routed-adm_bank routed-lihir_adm
+	mkdir -p $(HANDOFF)/adm_bank $(HANDOFF)/lihir_adm
 	cp $(BUILD)/adm_bank/final.gds $(BUILD)/adm_bank/final.v $(BUILD)/adm_bank/final.spef $(HANDOFF)/adm_bank/
 	cp $(BUILD)/adm_bank/views/adm_bank.lef $(BUILD)/adm_bank/views/adm_bank_*.lib $(HANDOFF)/adm_bank/
 	cp constraints/adm_bank.sdc $(HANDOFF)/adm_bank/
-	@echo "hand-off views of adm_bank in $(HANDOFF); the top is not routed yet"
+	cp $(BUILD)/lihir_adm/final.gds $(BUILD)/lihir_adm/final.v $(BUILD)/lihir_adm/final.spef $(HANDOFF)/lihir_adm/
+	cp $(BUILD)/lihir_adm/views/lihir_adm.lef $(BUILD)/lihir_adm/views/lihir_adm_*.lib $(HANDOFF)/lihir_adm/
+	cp constraints/lihir_adm.sdc constraints/lihir_adm_scan.sdc $(HANDOFF)/lihir_adm/
+	@echo "hand-off views of adm_bank and lihir_adm in $(HANDOFF)"
 
 clean:
 	rm -rf $(BUILD)/*
