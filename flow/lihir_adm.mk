@@ -119,7 +119,7 @@ $(LIHIR_ADM_OUT)/5_place.def $(LIHIR_ADM_OUT)/5_place.v: $(LIHIR_ADM_OUT)/5_plac
 LIHIR_ADM_BANK_LIBS := $(foreach corner,ss ff,$(subst _ss.lib,_$(corner).lib,$(LIHIR_ADM_BANK_LIB)))
 
 $(LIHIR_ADM_OUT)/6_cts.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/5_place.odb $(LIHIR_ADM_SDC) \
-                              $(LIHIR_ADM_SCRIPTS)/cts.tcl) $(LIHIR_ADM_BANK_LIBS)
+                              $(LIHIR_ADM_SCRIPTS)/cts.tcl $(LIHIR_ADM_SCRIPTS)/trunk.tcl) $(LIHIR_ADM_BANK_LIBS)
 	$(call run_lihir_adm,cts,6_cts)
 
 $(LIHIR_ADM_OUT)/6_cts.def $(LIHIR_ADM_OUT)/6_cts.v: $(LIHIR_ADM_OUT)/6_cts.odb
