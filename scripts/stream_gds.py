@@ -74,6 +74,8 @@ def main():
     emptied = []
     missing = []
     for name, cell in sorted(placed.items()):
+        if via_prefix and name.startswith(via_prefix):
+            continue
         source = library.cell(name)
         if source is not None:
             cell.clear()
@@ -82,7 +84,7 @@ def main():
         elif any(pattern.fullmatch(name) for pattern in black_boxes):
             cell.clear()
             emptied.append(name)
-        elif not (via_prefix and name.startswith(via_prefix)):
+        else:
             missing.append(name)
 
     if missing:

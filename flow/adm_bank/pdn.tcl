@@ -40,6 +40,55 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# ---------------------------------------------------------------------
+# Stripe-end vias at macro pin edges
+# ---------------------------------------------------------------------
+# A strap that grazes the pin-side end of a macro's M4 stripes gets a
+# narrow via array whose M4 pad ends 24 nm from the macro's signal pins
+# and the wires on them, under the 40 nm end-to-end spacing. Those vias
+# are taken out; each stripe keeps the full crossings of the other straps.
+set block [ord::get_db_block]
+set pin_edge_margin [expr {round(0.064 * [$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    set pad_west [expr {$x + [$box xMin]}]
+                    set pad_east [expr {$x + [$box xMax]}]
+                }
+            }
+            foreach macro $macro_boxes {
+                if {$y < [$macro yMin] || $y > [$macro yMax]} {
+                    continue
+                }
+                if {abs($pad_west - [$macro xMin]) <= $pin_edge_margin
+                    || abs([$macro xMax] - $pad_east) <= $pin_edge_margin} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pdn: $removed M4-M5 vias taken out at macro pin edges"
+
 # The followpins touch the west and east edges, where pdngen makes them
 # pins too; only the M6 straps are to be supply pins
 remove_supply_pins_except M6
