@@ -137,7 +137,7 @@ $(LIHIR_ADM_OUT)/8_route.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/7_grt.odb
 	$(call run_lihir_adm,route,8_route)
 
 $(LIHIR_ADM_OUT)/9_eco.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/8_route.odb $(LIHIR_ADM_SDC) \
-                              $(LIHIR_ADM_SCRIPTS)/eco.tcl) $(LIHIR_ADM_BANK_LIBS)
+                              $(LIHIR_ADM_SCRIPTS)/eco.tcl $(LIHIR_ADM_SCRIPTS)/trunk.tcl) $(LIHIR_ADM_BANK_LIBS)
 	$(call run_lihir_adm,eco,9_eco)
 
 $(LIHIR_ADM_OUT)/final.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/9_eco.odb $(LIHIR_ADM_SCRIPTS)/final.tcl)

@@ -3,6 +3,7 @@
 # =====================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 
 read_stage_corners $out/8_route.odb
 set ::clock_tree_built 1
@@ -30,12 +31,12 @@ report_corner_summary 9_eco_before func $out/reports/9_eco_before.txt
 # The tree stays as built. Cells that are already placed keep their
 # place, so that only new and resized cells move and only their nets
 # are routed again.
+set block [ord::get_db_block]
 foreach root {clk_core clk_reg} {
-    foreach net [tree_nets $root] {
+    foreach net [clock_nets_below [$block findNet $root]] {
         set_dont_touch [get_nets [$net getName]]
     }
 }
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -43,7 +44,22 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# ---------------------------------------------------------------------
+# Trunk balance on the extraction
+# ---------------------------------------------------------------------
+# Pad buffers of the early roots take slower masters. Only the cells
+# change, so the extraction stays valid for every net.
+set pad_masters {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set trunk_goal [rebalance_trunk {} ss 8.0 $pad_masters]
+puts [format "eco: trunk goal %.1f ps at the slow corner" $trunk_goal]
+report_clock_figures $out/reports/9_eco_clock.txt $repair_corners \
+    [get_pins [lsearch -all -inline -not [macro_clock_pins] u_bank*]]
+report_bank_clocks $out/reports/9_eco_clock.txt $repair_corners [get_pins u_bank*/clk_core]
+
+# Sign-off's extraction read slews up to 8 ps above this session's, so
+# slew and load are repaired with a margin
+repair_design -slew_margin 5 -cap_margin 5
 
 # Sign-off read hold 8 ps worse than this session on the same routes, so
 # the margin here is wider than at global route
@@ -78,7 +94,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set touched [$net getName] $net
         }
     }

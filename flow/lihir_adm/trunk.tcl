@@ -473,3 +473,147 @@ proc register_clock_pins {} {
     }
     return $pins
 }
+
+# ---------------------------------------------------------------------
+# Rebalance on routed estimates
+# ---------------------------------------------------------------------
+# Roots and partition pins of the trunk, each with its pad chain from
+# the trunk net down to its input
+proc trunk_targets {} {
+    set block [ord::get_db_block]
+    set targets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match clock_root_* $name]} {
+            dict set targets [string range $name 11 end] [dict create input [$inst findITerm A] \
+                sinks [clock_sinks_below [[$inst findITerm Y] getNet]]]
+        } elseif {[[$inst getMaster] getName] eq $::bank_master} {
+            dict set targets $name [dict create input [$inst findITerm clk_core]]
+        }
+    }
+    dict for {name target} $targets {
+        set pads {}
+        set net [[dict get $target input] getNet]
+        while {1} {
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match clock_pad_* [$driver getName]]} {
+                break
+            }
+            set pads [linsert $pads 0 $driver]
+            set net [[$driver findITerm A] getNet]
+        }
+        dict set targets $name pads $pads
+    }
+    return $targets
+}
+
+# Routing moves the targets' finish apart, since the trunk's wires come
+# out longer in the east than the estimate of the tree's stage. Pads of
+# the early targets take slower masters, one step at a time, with the
+# step measured on each pad; no net changes, so the routes stay valid.
+proc rebalance_trunk {estimate scene tolerance masters {rounds 3}} {
+    set targets [trunk_targets]
+    for {set round 0} {$round < $rounds} {incr round} {
+        {*}$estimate
+        set finish [dict create]
+        dict for {name target} $targets {
+            set arrival [clock_pin_arrival [get_pins [[dict get $target input] getName]] $scene]
+            dict set finish $name [expr {$arrival + [target_depth $target $scene]}]
+        }
+        if {$round == 0} {
+            set goal [tcl::mathfunc::max {*}[dict values $finish]]
+            set probe {}
+            dict for {name target} $targets {
+                if {[llength [dict get $target pads]]} {
+                    set probe [lindex [dict get $target pads] end]
+                }
+            }
+            set step [pad_steps $probe $masters $estimate $scene]
+            puts "clock: pad steps [join [lmap value $step {format %.1f $value}] { }] ps"
+        }
+        set open 0
+        dict for {name target} $targets {
+            set miss [expr {[dict get $finish $name] - $goal}]
+            puts [format "clock: rebalance %d %-26s finish %6.1f ps  miss %6.1f" $round $name [dict get $finish $name] $miss]
+            if {abs($miss) <= $tolerance} {
+                continue
+            }
+            incr open
+            # Step the middle pads of the chain, the fastest up or the
+            # slowest down, until the planned change covers the miss.
+            # The pad on the trunk net and the one at the input keep
+            # their masters, so that the trunk's load and the input's
+            # slew stay as they were.
+            set pads [lrange [dict get $target pads] 1 end-1]
+            set quantum [expr {[lindex $step 0] / 2.0}]
+            while {abs($miss) > $quantum} {
+                set up [expr {$miss < 0}]
+                set best {}
+                set best_level [expr {$up ? [llength $masters] : -1}]
+                foreach pad $pads {
+                    set level [lsearch -exact $masters [[$pad getMaster] getName]]
+                    if {$level < 0} {
+                        continue
+                    }
+                    if {$up && $level < [llength $masters] - 1 && $level < $best_level} {
+                        set best $pad
+                        set best_level $level
+                    } elseif {!$up && $level > 0 && $level > $best_level} {
+                        set best $pad
+                        set best_level $level
+                    }
+                }
+                if {$best eq ""} {
+                    break
+                }
+                set gain [lindex $step [expr {$up ? $best_level : $best_level - 1}]]
+                if {$gain > abs($miss) + $quantum} {
+                    break
+                }
+                swap_pad $best [lindex $masters [expr {$up ? $best_level + 1 : $best_level - 1}]]
+                set miss [expr {$up ? $miss + $gain : $miss - $gain}]
+            }
+        }
+        if {!$open} {
+            break
+        }
+    }
+    return $goal
+}
+
+# Delay added by each step up the list of masters, measured on one pad
+proc pad_steps {pad masters estimate scene} {
+    set original [$pad getMaster]
+    set output [[$pad findITerm Y] getNet]
+    set load {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [get_pins [$iterm getName]]
+        }
+    }
+    set times {}
+    foreach master $masters {
+        swap_pad $pad $master
+        {*}$estimate
+        lappend times [clock_pin_arrival $load $scene]
+    }
+    swap_pad $pad [$original getName]
+    set steps {}
+    for {set k 1} {$k < [llength $times]} {incr k} {
+        lappend steps [expr {[lindex $times $k] - [lindex $times [expr {$k - 1}]]}]
+    }
+    return $steps
+}
+
+# Tree cells are held against repair; a pad is let go for its swap
+proc swap_pad {pad master} {
+    set held [$pad isDoNotTouch]
+    $pad setDoNotTouch 0
+    $pad swapMaster [[ord::get_db] findMaster $master]
+    $pad setDoNotTouch $held
+}
