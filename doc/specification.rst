@@ -712,6 +712,18 @@ partitions' insertion delay from their timing views, so that flops of both
 levels see the same latency. The instruction copies and the core side of the
 register crossing, in the west strip, take a branch of the same trunk.
 
+Each strip segment (the north and south strips in three columns, the west
+strip in two halves) has a tree of its own for its flops and another for
+its clock gates, so that no tree branch crosses a partition. A clock gate
+whose registers lie in several segments is copied once for each segment.
+Every segment root and partition pin hangs on the nearest trunk buffer
+behind a chain of pad buffers, whose count is set so that the flops of
+every root see the latest root's latency. The few flops in the channel
+between the partition rows and in the gap between their columns each take
+a two-buffer branch from the nearest tree net of the right arrival. After
+routing, the pads' cell types are stepped on the extracted parasitics to
+restore the balance.
+
 The clock pins of the SRAM macros, the ten in each partition and the four
 copies, are clocked about 40 ps ahead of the flops that feed them (a target
 of 30 to 50 ps). This eases the macros' 50 ps hold requirement and gives the

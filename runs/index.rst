@@ -27,6 +27,7 @@ lihir_adm  cb4ad20     clock tree           -126.1    -1,763    +6.5 FF    \-   
 lihir_adm  see record  global route, w100   -443.1    \-        \-         0         \-   \-      lihir_adm_congestion.rst
 adm_bank   e6b2423     sign-off, recorded   +66.2     0         +5.2 FF    0         0    16,188  adm_bank_route.rst
 lihir_adm  4e073a5     routed, ECO, GDS     -106.2    -3,411    +17.7 FF   0         \-   48,366  lihir_adm_route.rst
+lihir_adm  d6a54d9     routed, new trunk    -59.9     -468      +15.3 FF   0         0    \-      lihir_adm_clock.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch

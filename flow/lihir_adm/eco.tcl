@@ -51,7 +51,7 @@ global_route -start_incremental
 # Pad buffers of the early roots take slower masters. Only the cells
 # change, so the extraction stays valid for every net.
 set pad_masters {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set trunk_goal [rebalance_trunk {} ss 8.0 $pad_masters]
+set trunk_goal [rebalance_trunk {} ss 6.0 $pad_masters 6]
 puts [format "eco: trunk goal %.1f ps at the slow corner" $trunk_goal]
 report_clock_figures $out/reports/9_eco_clock.txt $repair_corners \
     [get_pins [lsearch -all -inline -not [macro_clock_pins] u_bank*]]

@@ -63,6 +63,8 @@ proc centroid {iterms} {
     return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
 }
 
+# Nets never take an instance's name: sign-off's timer, reading the
+# SPEF, then annotated the wires of neither
 proc new_clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
@@ -148,7 +150,7 @@ proc build_region_roots {net_name root_master} {
     set roots [dict create]
     dict for {group sinks} [lsort -stride 2 $groups] {
         set root [odb::dbInst_create $block $master "clock_root_$group"]
-        set root_net [new_clock_net "clock_root_$group"]
+        set root_net [new_clock_net "clock_root_net_$group"]
         [$root findITerm Y] connect $root_net
         foreach sink $sinks {
             $sink disconnect
@@ -320,7 +322,7 @@ proc build_chain {name source_net points master_name} {
         set buffer [odb::dbInst_create $block $master "${name}_$index"]
         place_near $buffer [dbu $x] [dbu $y]
         [$buffer findITerm A] connect $input
-        set input [new_clock_net "${name}_$index"]
+        set input [new_clock_net "${name}_net_$index"]
         [$buffer findITerm Y] connect $input
         lappend nets $input
         incr index
@@ -404,7 +406,7 @@ proc balance_targets {targets pad_master scene tolerance {rounds 4}} {
                 set buffer [odb::dbInst_create $block $master "clock_pad_${name}_[incr ::clock_pad_count]"]
                 place_near $buffer $x $y
                 set feed [$iterm getNet]
-                set net [new_clock_net "clock_pad_${name}_$::clock_pad_count"]
+                set net [new_clock_net "clock_pad_net_${name}_$::clock_pad_count"]
                 $iterm disconnect
                 [$buffer findITerm A] connect $feed
                 [$buffer findITerm Y] connect $net
