@@ -12,8 +12,10 @@ EQUIV_EXE := eqcheck
 PYTHON    ?= python3
 
 # Command prefixes for the other make files: $(PNR_RUN) script.tcl runs
-# a layout script to its end, $(SIM_RUN) FILES compiles and simulates.
+# a layout script to its end, $(call PNR_RUN_AT,N) script.tcl does so on
+# N threads, $(SIM_RUN) FILES compiles and simulates.
 PNR_RUN   = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
+PNR_RUN_AT = $(PNR_EXE) -exit -no_init -no_splash -threads $(1)
 SIM_RUN   = $(SIM_EXE) sim
 SIM_BUILD = $(SIM_EXE) verilate
 
