@@ -137,6 +137,24 @@ set_output_delay {*}$reg  -max $reg_other  [get_ports {scan_out[63]}]
 set_output_delay {*}$reg  -min 0           [get_ports {scan_out[63]}]
 
 # ---------------------------------------------------------------------
+# Configuration bus to the partitions
+# ---------------------------------------------------------------------
+# The hub's held access fields drive the partitions' cfg_we, cfg_addr and
+# cfg_wdata directly. They load only when the hub takes an access, in its
+# IDLE state; cfg_valid rises on the next edge, and a partition samples
+# the fields on the edge after that, so they do not change on the edge in
+# between. The assertion cfg_fields_held in core_hub checks this on every
+# cycle of every bench run. Setup is therefore timed over two core
+# periods, and hold stays on the launch edge. Func only: in shift the
+# fields move with the chains on every edge.
+if {$sdc_mode eq "func"} {
+    set cfg_fields [get_cells {u_hub.access_write* u_hub.access_addr* u_hub.access_wdata*}]
+    set cfg_inputs [get_pins {u_bank*/cfg_we u_bank*/cfg_addr[*] u_bank*/cfg_wdata[*]}]
+    set_multicycle_path 2 -setup -from $cfg_fields -to $cfg_inputs
+    set_multicycle_path 1 -hold  -from $cfg_fields -to $cfg_inputs
+}
+
+# ---------------------------------------------------------------------
 # Crossings between clk_core and clk_reg
 # ---------------------------------------------------------------------
 # Every path between the two clocks is a crossing of the register port

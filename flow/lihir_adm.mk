@@ -31,7 +31,8 @@ LIHIR_ADM_ENV = LIHIR_ADM_OUT=$(LIHIR_ADM_OUT) LIHIR_ADM_NETLIST=$(LIHIR_ADM_NET
                 LIHIR_ADM_BANK_LIB=$(LIHIR_ADM_BANK_LIB) LIHIR_ADM_SOUTH=$(LIHIR_ADM_SOUTH) \
                 LIHIR_ADM_STRIP_ROWS=$(LIHIR_ADM_STRIP_ROWS) LIHIR_ADM_REPEATERS=$(LIHIR_ADM_REPEATERS) \
                 LIHIR_ADM_RETURN_ROWS=$(LIHIR_ADM_RETURN_ROWS) LIHIR_ADM_PIN_GAP_ROWS=$(LIHIR_ADM_PIN_GAP_ROWS) \
-                LIHIR_ADM_TRUNK_NDR=$(LIHIR_ADM_TRUNK_NDR) LIHIR_ADM_ROUTE_ADJUST=$(LIHIR_ADM_ROUTE_ADJUST)
+                LIHIR_ADM_TRUNK_NDR=$(LIHIR_ADM_TRUNK_NDR) LIHIR_ADM_ROUTE_ADJUST=$(LIHIR_ADM_ROUTE_ADJUST) \
+                THREADS=$(LIHIR_ADM_THREADS)
 
 # ---------------------------------------------------------------------
 # Content sums
@@ -69,12 +70,16 @@ $(LIHIR_ADM_OUT)/settings: lihir_adm-always
 	@mkdir -p $(LIHIR_ADM_OUT)
 	@echo "$(LIHIR_ADM_SETTINGS)" | cmp -s - $@ 2>/dev/null || echo "$(LIHIR_ADM_SETTINGS)" > $@
 
+# Every stage of the top runs on one pinned thread count, since the placer,
+# the repairs and the router give other results on another
+LIHIR_ADM_THREADS ?= 8
+
 # run_lihir_adm: stage script, log name, extra environment
 define run_lihir_adm
 	@mkdir -p $(LIHIR_ADM_OUT)/logs
 	@echo "layout: lihir_adm $(2)"
 	@start=$$(date +%s); \
-	 $(LIHIR_ADM_ENV) $(3) $(PNR_RUN) $(LIHIR_ADM_SCRIPTS)/$(1).tcl > $(LIHIR_ADM_OUT)/logs/$(2).log 2>&1 \
+	 $(LIHIR_ADM_ENV) $(3) $(call PNR_RUN_AT,$(LIHIR_ADM_THREADS)) $(LIHIR_ADM_SCRIPTS)/$(1).tcl > $(LIHIR_ADM_OUT)/logs/$(2).log 2>&1 \
 	   || { tail -n 25 $(LIHIR_ADM_OUT)/logs/$(2).log; exit 1; }; \
 	 echo "layout: lihir_adm $(2) done in $$(( $$(date +%s) - start )) s"
 endef

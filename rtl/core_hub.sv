@@ -194,6 +194,42 @@ module core_hub (
     end
 
     // ---------------------------------------------------------------
+    // Bank read-back slice
+    // ---------------------------------------------------------------
+
+    // The far partitions' configuration outputs lie about 380 um from the
+    // hub, more than one cycle with the select and capture behind them, so
+    // each partition's ready and read data are registered once on their
+    // way. An access on the bus then takes one cycle more.
+    logic [3:0]       bank_ready;
+    logic [3:0][31:0] bank_rdata;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            bank_ready <= 4'd0;
+        end else begin
+            bank_ready <= cfg_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bank_rdata <= cfg_rdata;
+    end
+
+    // ---------------------------------------------------------------
+    // Configuration bus fields
+    // ---------------------------------------------------------------
+
+    // The held fields drive the partitions' cfg_we, cfg_addr and cfg_wdata
+    // directly and are timed there over two cycles: they load only on a
+    // take, in IDLE, cfg_valid rises on the next edge, and a partition
+    // samples them on the edge after that. So they must not change on the
+    // edge that raises cfg_valid.
+    cfg_fields_held: assert property (@(posedge clk) disable iff (!reset_n)
+        (|cfg_valid) |-> $stable({access_write, access_addr, access_wdata}))
+        else $error("core_hub: configuration bus fields changed while cfg_valid was high");
+
+    // ---------------------------------------------------------------
     // Sequence and acknowledge
     // ---------------------------------------------------------------
 
@@ -222,7 +258,7 @@ module core_hub (
                     end
                 end
                 BANK: begin
-                    if (cfg_ready[bank]) begin
+                    if (bank_ready[bank]) begin
                         cross_ack <= 1'b1;
                         state     <= DONE;
                     end
@@ -243,8 +279,8 @@ module core_hub (
     always_ff @(posedge clk) begin
         if (state == DECODE && !hit_bank) begin
             cross_rdata <= access_write ? 32'd0 : read_value;
-        end else if (state == BANK && cfg_ready[bank]) begin
-            cross_rdata <= access_write ? 32'd0 : cfg_rdata[bank];
+        end else if (state == BANK && bank_ready[bank]) begin
+            cross_rdata <= access_write ? 32'd0 : bank_rdata[bank];
         end
     end
 
