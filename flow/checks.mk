@@ -144,3 +144,28 @@ xcheck-selftest: $(LIHIR_ADM_RTL) tests/cases/xcheck_bad_rtl.py scripts/reset_xc
 	    echo "selftest: $$name failed, but not on $$output"; exit 1; fi; \
 	  echo "selftest: $$name fails the reset check on $$output as expected"; \
 	done
+
+# ---------------------------------------------------------------------
+# Configuration bus assertion
+# ---------------------------------------------------------------------
+# The hub's fields to the partitions are timed over two cycles, which the
+# assertion cfg_fields_held in core_hub guards in every bench run. A hub
+# that inverts its write data on the edge that raises cfg_valid must fail
+# it in a run that writes bank registers (the staging test does).
+CFG_BAD      := $(CHECKS_OUT)/cfg_fields_bad
+CFG_BAD_RUN  := +test=staging +seed=6 +period_ns=0.909
+CFG_BAD_RTL   = $(addprefix $(CFG_BAD)/rtl_copy/,$(LIHIR_ADM_RTL))
+
+.PHONY: cfg-fields-selftest
+checks-selftest: cfg-fields-selftest
+
+cfg-fields-selftest: $(LIHIR_ADM_RTL) tests/cases/cfg_fields_bad.py tb/lihir_adm_tb.sv model/lihir_adm_model.sv
+	@$(PYTHON) tests/cases/cfg_fields_bad.py --design designs/lihir_adm.json --out $(CFG_BAD)/rtl_copy > /dev/null
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module lihir_adm_tb --Mdir $(CFG_BAD)/obj -o bench \
+	  $(MACRO_MODELS) $(ICG_MODEL) $(CFG_BAD_RTL) model/lihir_adm_model.sv tb/lihir_adm_tb.sv > $(CFG_BAD)/build.log 2>&1 \
+	  || { echo "selftest: the bench did not build on the faulty hub"; tail -n 20 $(CFG_BAD)/build.log; exit 1; }
+	@status=0; timeout 120 $(CFG_BAD)/obj/bench $(CFG_BAD_RUN) > $(CFG_BAD)/run.log 2>&1 || status=$$?; \
+	 if ! grep -q "Assertion failed in .*cfg_fields_held" $(CFG_BAD)/run.log; then \
+	   echo "selftest: the faulty hub did not fail cfg_fields_held (exit $$status)"; tail -n 5 $(CFG_BAD)/run.log; exit 1; fi; \
+	 echo "selftest: a hub that moves a configuration field under cfg_valid fails cfg_fields_held as expected"
