@@ -199,8 +199,8 @@ module core_hub (
 
     // The far partitions' configuration outputs lie about 380 um from the
     // hub, more than one cycle with the select and capture behind them, so
-    // each partition's ready and read data are registered once on their
-    // way. An access on the bus then takes one cycle more.
+    // each partition's ready and read data are registered on their way. An
+    // access on the bus then takes two cycles more.
     logic [3:0]       bank_ready;
     logic [3:0][31:0] bank_rdata;
 
@@ -214,6 +214,24 @@ module core_hub (
 
     always_ff @(posedge clk) begin
         bank_rdata <= cfg_rdata;
+    end
+
+    // The partitions' slices stand apart, two in each client strip, so the
+    // addressed one is selected into a second register before the hub's
+    // state and read data take it.
+    logic        sel_ready;
+    logic [31:0] sel_rdata;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            sel_ready <= 1'b0;
+        end else begin
+            sel_ready <= bank_ready[bank];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sel_rdata <= bank_rdata[bank];
     end
 
     // ---------------------------------------------------------------
@@ -258,7 +276,7 @@ module core_hub (
                     end
                 end
                 BANK: begin
-                    if (bank_ready[bank]) begin
+                    if (sel_ready) begin
                         cross_ack <= 1'b1;
                         state     <= DONE;
                     end
@@ -279,8 +297,8 @@ module core_hub (
     always_ff @(posedge clk) begin
         if (state == DECODE && !hit_bank) begin
             cross_rdata <= access_write ? 32'd0 : read_value;
-        end else if (state == BANK && bank_ready[bank]) begin
-            cross_rdata <= access_write ? 32'd0 : bank_rdata[bank];
+        end else if (state == BANK && sel_ready) begin
+            cross_rdata <= access_write ? 32'd0 : sel_rdata;
         end
     end
 
