@@ -176,11 +176,15 @@ Exception                                                  Modes   Reason
                                                                    ``clk_core``, unrelated to ``clk_reg``
 ``set_false_path -setup`` from ``scan_en``, ``scan_in``    flow    toggle only in shift, where
 and to ``scan_out`` (top)                                          sign-off times them at 10 ns
+``set_multicycle_path 2 -setup`` and ``1 -hold`` from the  func    the fields hold from the edge that
+hub's held access fields to the partitions' ``cfg_we``,            loads them until two edges later,
+``cfg_addr`` and ``cfg_wdata`` (top)                               when a partition samples them (7.2)
 =========================================================  ======  ===================================
 
 The partition has one clock, so it has no crossing and no exception
-outside the test pins. No clock groups or multicycle paths are used at
-either level, and no false path lies inside one clock.
+outside the test pins. No clock groups are used at either level, no false
+path lies inside one clock, and the one multicycle path is that of the
+configuration bus (7.2).
 
 7.1 Crossing bound
 ------------------
@@ -204,3 +208,27 @@ direction the destination period is 4,000 ps, so the same bound leaves
 more than three periods of margin. The bound ignores clock latency,
 because the two trees are not related, and it also covers the core reset
 pin's path into the register side's synchronizer.
+
+7.2 Configuration bus
+---------------------
+
+The hub drives each partition's ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` straight from its held access fields, which load only on
+the edge that takes an access, in the hub's ``IDLE`` state. The hub
+raises ``cfg_valid`` on the next edge, and the partition samples the
+fields (and its read select behind ``cfg_addr``) on the edge after that,
+where ``cfg_valid`` is high; the value that the partition captures on the
+edge in between is never used, since its write strobe and read data are
+gated by ``cfg_valid``, which is still low there. The fields therefore
+have two periods from launch to the capture that counts, and hold stays
+on the launch edge. The assertion ``cfg_fields_held`` in ``core_hub``
+fails if a field changes on the edge that raises ``cfg_valid``; it is on
+in every bench run, and ``make cfg-fields-selftest`` shows it failing on
+a hub that inverts its write data on that edge. The exception applies in
+``func`` only, since in ``shift`` the fields move with the chains.
+
+The way back, ``cfg_ready`` and ``cfg_rdata``, is timed in single cycles:
+the hub registers each partition's two outputs once near the partition
+(``bank_ready``, ``bank_rdata``) and the addressed partition's again
+(``sel_ready``, ``sel_rdata``) before its state and capture take them,
+which adds two core cycles to a bank register access.
