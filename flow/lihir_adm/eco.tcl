@@ -1,5 +1,5 @@
 # =====================================================================
-# eco.tcl  Hold, slew and load repair of the routed top
+# eco.tcl  Setup, hold, slew and load repair of the routed top
 # =====================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -60,6 +60,10 @@ report_bank_clocks $out/reports/9_eco_clock.txt $repair_corners [get_pins u_bank
 # Sign-off's extraction read slews up to 8 ps above this session's, so
 # slew and load are repaired with a margin
 repair_design -slew_margin 5 -cap_margin 5
+
+# Setup misses left after routing are repaired on the extraction, before
+# hold, so that hold repair keeps the setup it gets
+repair_timing -setup
 
 # Sign-off read hold 8 ps worse than this session on the same routes, so
 # the margin here is wider than at global route
