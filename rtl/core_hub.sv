@@ -198,40 +198,32 @@ module core_hub (
     // ---------------------------------------------------------------
 
     // The far partitions' configuration outputs lie about 380 um from the
-    // hub, more than one cycle with the select and capture behind them, so
-    // each partition's ready and read data are registered on their way. An
-    // access on the bus then takes two cycles more.
+    // hub, more than one cycle with the select and capture behind them.
+    // Each partition's ready is registered on its way and the addressed
+    // one's again, and each partition's read data is held from its ready
+    // until its next one, so the hub's state and read data take them two
+    // cycles after cfg_ready. An access on the bus then takes two cycles
+    // more.
     logic [3:0]       bank_ready;
     logic [3:0][31:0] bank_rdata;
+    logic             sel_ready;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             bank_ready <= 4'd0;
+            sel_ready  <= 1'b0;
         end else begin
             bank_ready <= cfg_ready;
+            sel_ready  <= bank_ready[bank];
         end
     end
 
     always_ff @(posedge clk) begin
-        bank_rdata <= cfg_rdata;
-    end
-
-    // The partitions' slices stand apart, two in each client strip, so the
-    // addressed one is selected into a second register before the hub's
-    // state and read data take it.
-    logic        sel_ready;
-    logic [31:0] sel_rdata;
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            sel_ready <= 1'b0;
-        end else begin
-            sel_ready <= bank_ready[bank];
+        for (int b = 0; b < 4; b++) begin
+            if (cfg_ready[b]) begin
+                bank_rdata[b] <= cfg_rdata[b];
+            end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        sel_rdata <= bank_rdata[bank];
     end
 
     // ---------------------------------------------------------------
@@ -298,7 +290,7 @@ module core_hub (
         if (state == DECODE && !hit_bank) begin
             cross_rdata <= access_write ? 32'd0 : read_value;
         end else if (state == BANK && sel_ready) begin
-            cross_rdata <= access_write ? 32'd0 : sel_rdata;
+            cross_rdata <= access_write ? 32'd0 : bank_rdata[bank];
         end
     end
 
