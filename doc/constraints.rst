@@ -228,7 +228,8 @@ a hub that inverts its write data on that edge. The exception applies in
 ``func`` only, since in ``shift`` the fields move with the chains.
 
 The way back, ``cfg_ready`` and ``cfg_rdata``, is timed in single cycles:
-the hub registers each partition's two outputs once near the partition
-(``bank_ready``, ``bank_rdata``) and the addressed partition's again
-(``sel_ready``, ``sel_rdata``) before its state and capture take them,
-which adds two core cycles to a bank register access.
+the hub registers each partition's ``cfg_ready`` once (``bank_ready``)
+and the addressed partition's again (``sel_ready``), and holds each
+partition's read data from its ``cfg_ready`` until the next one
+(``bank_rdata``), so its state and read data take them two cycles after
+``cfg_ready``. A bank register access takes two core cycles more for it.

@@ -405,10 +405,11 @@ core is out of reset and the synchronized acknowledge is low. The core side
 takes a request only after it has seen the synchronized level low since its
 own reset, decodes the address, performs a top register access or a one-cycle
 access on the configuration bus of the addressed bank, holds the read data
-and raises the acknowledge level. The bank's ``cfg_ready`` and read data
-are registered twice on their way to the hub, once for each partition and
-once after the select, since the far partitions lie about 380 um away, so a
-bank access waits two core cycles more than a top register access; the hub's fields on the bus are
+and raises the acknowledge level. The bank's ``cfg_ready`` is registered
+twice on its way to the hub, once for each partition and once after the
+select, and its read data is held for each partition from its
+``cfg_ready``, since the far partitions lie about 380 um away, so a bank
+access waits two core cycles more than a top register access; the hub's fields on the bus are
 timed over two cycles (Timing constraints, section 7.2). The register side then raises ``reg_ack``
 with the read data, and both levels return low in the same order. An access
 to a core register takes about 7 ``clk_reg`` cycles from ``reg_req`` to
