@@ -51,9 +51,13 @@ Scan                  64 chains of at most 400 flops
 Cells (estimate)      about 17,600 per partition and 19,200 in the top
 ====================  ========================================================
 
-The RTL is frozen at commit ccb9968, the last change to ``rtl/``. A later
-change needs a reason from a report, a review finding or a failing test,
-and is listed with that reason in the commit that makes it.
+The RTL was frozen at commit ccb9968. A later change needs a reason from a
+report, a review finding or a failing test, and is listed with that reason
+in the commit that makes it. Since the freeze, the hub's read-back from
+the partitions was registered and its configuration fields timed over two
+cycles (commits b01691a, 1e4f4b4 and fd09e96), for the routed top's setup
+report on the configuration bus (Timing constraints, section 7.2); the
+last change to ``rtl/`` is commit fd09e96.
 
 2. Clocks
 =========
