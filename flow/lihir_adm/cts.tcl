@@ -197,11 +197,16 @@ foreach root {clk_core clk_reg} {
         }
     }
 }
+# The hold cells are delay cells: repairs of slew and setup that took them
+# as buffers left slow repeaters on long wires, so only hold repair may use
+# them
+set_dont_use [get_lib_cells {HB*}]
 repair_design
 repair_timing -setup
 
 # The copies' inputs get their extra hold margin as clock uncertainty on
 # their clock pins, for this session only
+unset_dont_use [get_lib_cells {HB*}]
 set_clock_uncertainty -hold [expr {8.0 + $macro_hold_margin}] $copy_clock_pins
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $copy_clock_pins

@@ -58,12 +58,15 @@ report_clock_figures $out/reports/9_eco_clock.txt $repair_corners \
 report_bank_clocks $out/reports/9_eco_clock.txt $repair_corners [get_pins u_bank*/clk_core]
 
 # Sign-off's extraction read slews up to 8 ps above this session's, so
-# slew and load are repaired with a margin
+# slew and load are repaired with a margin. Hold cells serve hold repair
+# alone: as buffers they were slow repeaters on long wires.
+set_dont_use [get_lib_cells {HB*}]
 repair_design -slew_margin 5 -cap_margin 5
 
 # Setup misses left after routing are repaired on the extraction, before
 # hold, so that hold repair keeps the setup it gets
 repair_timing -setup
+unset_dont_use [get_lib_cells {HB*}]
 
 # Sign-off read hold 8 ps worse than this session on the same routes, so
 # the margin here is wider than at global route
@@ -72,6 +75,12 @@ set copy_clock_pins [get_pins [lsearch -all -inline -not [macro_clock_pins] u_ba
 set_clock_uncertainty -hold [expr {8.0 + $macro_hold_margin}] $copy_clock_pins
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_clock_uncertainty -hold $copy_clock_pins
+
+# Hold cells on long wires broke the slew limit (53 pins at SS in the run
+# of commit 754d36c), so slew, load and setup are repaired once more
+set_dont_use [get_lib_cells {HB*}]
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup
 
 foreach inst [$block getInsts] {
     set name [$inst getName]

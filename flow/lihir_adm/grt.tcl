@@ -32,11 +32,18 @@ foreach root {clk_core clk_reg} {
 }
 set copy_clock_pins [get_pins [lsearch -all -inline -not [macro_clock_pins] u_bank*]]
 
+# Hold cells serve hold repair alone, as after the tree. Hold is repaired
+# to the margin that the routed ECO keeps, so that the hold cells are
+# placed and routed with the rest rather than after routing (the ECO had
+# added 2,844 of them to a margin of 15 ps over this stage's 5).
+set grt_hold_margin 15.0
 global_route -start_incremental
+set_dont_use [get_lib_cells {HB*}]
 repair_design
 repair_timing -setup
+unset_dont_use [get_lib_cells {HB*}]
 set_clock_uncertainty -hold [expr {8.0 + $macro_hold_margin}] $copy_clock_pins
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $grt_hold_margin
 unset_clock_uncertainty -hold $copy_clock_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/7_grt_congestion.rpt
