@@ -240,6 +240,13 @@ $(LIHIR_ADM_OUT)/place.png: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/5_place.def
 	  || { tail -n 20 $(LIHIR_ADM_OUT)/logs/image.log; exit 1; }
 	@echo "layout: lihir_adm picture $@"
 
+$(LIHIR_ADM_OUT)/final.png: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/final.def $(LIHIR_ADM_SCRIPTS)/image.tcl)
+	@mkdir -p $(LIHIR_ADM_OUT)/logs
+	@$(LIHIR_ADM_ENV) IMAGE_DEF=$(LIHIR_ADM_OUT)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init $(LIHIR_ADM_SCRIPTS)/image.tcl > $(LIHIR_ADM_OUT)/logs/final_image.log 2>&1 \
+	  || { tail -n 20 $(LIHIR_ADM_OUT)/logs/final_image.log; exit 1; }
+	@echo "layout: lihir_adm picture $@"
+
 LIHIR_ADM_CHECK_DEF ?= $(LIHIR_ADM_OUT)/5_place.def
 
 .PHONY: check-floorplan-lihir_adm
@@ -253,7 +260,7 @@ check-floorplan-lihir_adm: $(LIHIR_ADM_CHECK_DEF) $(LIHIR_ADM_OUT)/scan_chains.j
 .PHONY: floorplan-lihir_adm pdn-lihir_adm scan-lihir_adm gpl-lihir_adm place-lihir_adm cts-lihir_adm \
         timing-lihir_adm ir-early-lihir_adm congestion-lihir_adm image-lihir_adm layout-lihir_adm \
         grt-lihir_adm route-lihir_adm eco-lihir_adm final-lihir_adm gds-lihir_adm final-timing-lihir_adm \
-        views-lihir_adm routed-lihir_adm
+        views-lihir_adm routed-lihir_adm final-image-lihir_adm
 
 floorplan-lihir_adm:  $(LIHIR_ADM_OUT)/1_floorplan.odb
 pdn-lihir_adm:        $(LIHIR_ADM_OUT)/2_pdn.odb
@@ -265,6 +272,7 @@ timing-lihir_adm:     $(LIHIR_ADM_TIMING)
 ir-early-lihir_adm:   $(LIHIR_ADM_IR)
 congestion-lihir_adm: $(LIHIR_ADM_OUT)/reports/congestion.rpt
 image-lihir_adm:      $(LIHIR_ADM_OUT)/place.png
+final-image-lihir_adm: $(LIHIR_ADM_OUT)/final.png
 grt-lihir_adm:        $(LIHIR_ADM_OUT)/7_grt.odb
 route-lihir_adm:      $(LIHIR_ADM_OUT)/8_route.odb
 eco-lihir_adm:        $(LIHIR_ADM_OUT)/9_eco.odb
@@ -274,7 +282,7 @@ final-timing-lihir_adm: $(LIHIR_ADM_FINAL_TIMING)
 views-lihir_adm:      $(LIHIR_ADM_VIEW_LIBS) $(LIHIR_ADM_VIEWS)/lihir_adm.lef
 
 # Everything that sign-off reads, and the hand-off views
-routed-lihir_adm: final-lihir_adm gds-lihir_adm final-timing-lihir_adm views-lihir_adm
+routed-lihir_adm: final-lihir_adm gds-lihir_adm final-timing-lihir_adm views-lihir_adm final-image-lihir_adm
 
 layout-lihir_adm: place-lihir_adm timing-lihir_adm image-lihir_adm check-floorplan-lihir_adm cts-lihir_adm
 
