@@ -151,9 +151,10 @@ if {$sdc_mode eq "func"} {
     set cfg_fields [get_cells {u_hub.access_write* u_hub.access_addr* u_hub.access_wdata*}]
     set cfg_inputs [get_pins {u_bank*/cfg_we u_bank*/cfg_addr[*] u_bank*/cfg_wdata[*]}]
     # Two periods for setup to the sampling edge, hold on the launch edge,
-    # as the comment above explains (assertion cfg_fields_held)
-    set_multicycle_path 2 -setup -from $cfg_fields -to $cfg_inputs
-    set_multicycle_path 1 -hold  -from $cfg_fields -to $cfg_inputs
+    # as the comment above explains (assertion cfg_fields_held). Through
+    # the pins, so that flat timing across the partitions applies it too.
+    set_multicycle_path 2 -setup -from $cfg_fields -through $cfg_inputs
+    set_multicycle_path 1 -hold  -from $cfg_fields -through $cfg_inputs
 }
 
 # ---------------------------------------------------------------------
