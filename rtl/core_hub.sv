@@ -234,9 +234,10 @@ module core_hub (
     // directly and are timed there over two cycles: they load only on a
     // take, in IDLE, cfg_valid rises on the next edge, and a partition
     // samples them on the edge after that. So they must not change on the
-    // edge that raises cfg_valid.
+    // edge that raises cfg_valid. The first edge has no past to compare
+    // with, so the check starts one edge after reset_n is first seen high.
     cfg_fields_held: assert property (@(posedge clk) disable iff (!reset_n)
-        (|cfg_valid) |-> $stable({access_write, access_addr, access_wdata}))
+        (|cfg_valid) && $past(reset_n) |-> $stable({access_write, access_addr, access_wdata}))
         else $error("core_hub: configuration bus fields changed while cfg_valid was high");
 
     // ---------------------------------------------------------------
