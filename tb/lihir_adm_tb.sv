@@ -601,7 +601,9 @@ module lihir_adm_tb;
       READY_FALLING: begin
         if (r0 === 1'b0) begin
           ready_mode = READY_LOW;
-          ready_low_cycle = n;
+          // A random start can read 0 before the reset has reached the flop,
+          // so a fall seen that early counts from when the reset can arrive
+          ready_low_cycle = n < core_fall_cycle + 3 ? core_fall_cycle + 3 : n;
         end else if (n >= core_fall_cycle + 3) begin
           fail("cN_ready still high three cycles after rst_core_n fell");
         end
