@@ -14,6 +14,7 @@ import argparse
 import copy
 import json
 import os
+import shutil
 import re
 import sys
 
@@ -59,7 +60,11 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     for old in os.listdir(args.out):
-        os.remove(os.path.join(args.out, old))
+        path = os.path.join(args.out, old)
+        if os.path.isdir(path):
+            shutil.rmtree(path)
+        else:
+            os.remove(path)
     data = json.load(open(args.chains))
     chains = data["chains"]
     if len(chains) < 8 or min(len(chain["flops"]) for chain in chains) < 30:
