@@ -28,6 +28,12 @@ lihir_adm  see record  global route, w100   -443.1    \-        \-         0    
 adm_bank   e6b2423     sign-off, recorded   +66.2     0         +5.2 FF    0         0    16,188  adm_bank_route.rst
 lihir_adm  4e073a5     routed, ECO, GDS     -106.2    -3,411    +17.7 FF   0         \-   48,366  lihir_adm_route.rst
 lihir_adm  d6a54d9     routed, new trunk    -59.9     -468      +15.3 FF   0         0    \-      lihir_adm_clock.rst
+lihir_adm  7b746e3     global route         -245.9    -4,047    +7.6 FF    2 edges   \-   \-      lihir_adm_cfg_bus.rst
+lihir_adm  b01691a     global route         -137.1    -2,795    +3.1 FF    0         \-   \-      lihir_adm_cfg_bus.rst
+lihir_adm  1e4f4b4     global route         \-        \-        \-         6 edges   \-   \-      lihir_adm_cfg_bus.rst
+lihir_adm  754d36c     routed, ECO, GDS     -81.8     -248      +14.2 FF   0         0    49,664  lihir_adm_cfg_bus.rst
+lihir_adm  a7564bf     routed, ECO, GDS     +12.5     0         +16.0 FF   0         0    45,534  lihir_adm_cfg_bus.rst
+adm_bank   a7564bf     sign-off             +66.2     0         +5.2 FF    0         0    16,188  adm_bank_route.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch

@@ -44,22 +44,26 @@ Run                         Setup SS (ps)        Port registers at SS           
 ==========================  ===================  ==============================  =====================
 4e073a5, sign-off           -106.2               342 to 626 ps, 131 ps skew      65.4 ps at TT
 d6a54d9, flow, routed       -59.9 (TNS -468)     484 to 549 ps, mean 528         30.8 ps at SS
-d6a54d9, sign-off           -145.7 (115 ends)    skew 100.6 SS, 71.3 TT, 54.9 FF  pass
+d6a54d9, sign-off           -145.7 (115 ends)    skew 100.6 SS, 54.9 FF          pass
+a7564bf, sign-off           +40.1                skew 39.8                       23.8 ps
 ==========================  ===================  ==============================  =====================
 
 The sign-off reading differs from the flow's because the trunk and pad
 nets carried the same names as their buffers. Sign-off's timer then
 annotated no wire on them (2.1 fF on a 60 um trunk net that the SPEF gives
 12.5 fF), so the trunk read 15 ps a stage against about 30. The nets are
-named apart at the head of main; the layout has not been rebuilt with
-that change.
+named apart from commit 7b746e3, and the layout of commit a7564bf was
+built with them.
 
 4. Not done or not checked
 ==========================
 
-* The layout with the net names fixed has not been routed or signed off.
+* With the net names fixed, the layout of commit a7564bf passes sign-off's
+  clock check (port skew 39.8 ps of 45 at the worst corner, clock-pin slew
+  23.8 ps); its setup is in ``lihir_adm_cfg_bus.rst``.
 * A planned skew of the hub's configuration registers (read-back late,
   access early) was tried once at the tree stage (-85 ps, TNS -2,625) and
   its global route overflowed; it is not in the flow.
-* Setup is limited by the configuration paths between ``u_hub`` at the
-  west edge and the far partitions (350 um) and by diagonal returns.
+* The configuration paths between ``u_hub`` at the west edge and the far
+  partitions, which limited setup on the layout of d6a54d9, were changed
+  as ``lihir_adm_cfg_bus.rst`` records.
