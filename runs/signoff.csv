@@ -17,3 +17,23 @@ adm_bank,setup_slack_ns,0.066234
 adm_bank,synth_cells,13642
 adm_bank,timed_endpoints,18997
 adm_bank,wire_length_um,146517
+lihir_adm,bench_cycles,22073
+lihir_adm,bench_latency_cycles,7
+lihir_adm,bench_load_end_ns,19870
+lihir_adm,bench_load_start_ns,17112
+lihir_adm,bench_response_bits_per_cycle,3040
+lihir_adm,bench_scrub_sweep_cycles,3330
+lihir_adm,cell_area_um2,5504.87
+lihir_adm,core_area_um2,121268
+lihir_adm,die_area_um2,121534
+lihir_adm,excepted_endpoints,798
+lihir_adm,exceptions,11
+lihir_adm,hold_slack_ns,0.016318
+lihir_adm,max_delays_ns,14.909
+lihir_adm,multicycles,3
+lihir_adm,period_ns,0.909
+lihir_adm,power_mw,327.275
+lihir_adm,setup_slack_ns,0.040069
+lihir_adm,synth_cells,20213
+lihir_adm,timed_endpoints,31444
+lihir_adm,wire_length_um,1.93531e+06
