@@ -30,3 +30,10 @@ uncertainty_ns = [0.008, 0.027]
 name = ["*"]
 modes = ["func", "shift"]
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the partition's standard cells and macros at 53%
+# of the core give 16,970 um2 (187.00 by 90.75 um on the frozen layout);
+# the die adds a 0.27 um margin row at the north and south edges.
+[[goal]]
+figure = "die_area_um2"
+max = 17080

@@ -71,3 +71,11 @@ max = 7
 [[goal]]
 figure = "bench_scrub_sweep_cycles"
 max = 4000
+
+# Outline at RTL freeze: the top's own standard cells at 47% of the area
+# that the four partitions and the four instruction-copy macros leave give
+# a 2:1 core of 416.12 by 208.06 um (86,579 um2) on the frozen layout; the
+# die adds a 0.27 um margin row at the north and south edges.
+[[goal]]
+figure = "die_area_um2"
+max = 86805
