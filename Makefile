@@ -24,9 +24,10 @@ include flow/adm_bank.mk
 include flow/lihir_adm.mk
 
 # ---------------------------------------------------------------------
-# Own checks: scan flush and four-state reset
+# Own checks: scan flush, four-state reset, banned cells and SLVT share
 # ---------------------------------------------------------------------
 include flow/checks.mk
+include flow/cellchecks.mk
 
 # ---------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -48,7 +49,8 @@ ci-docs:
 	$(PYTHON) scripts/hsiao_table.py --check
 
 ci-checks: place-adm_bank
-	$(MAKE) xcheck-lihir_adm xcheck-adm_bank xcheck-selftest scan-flush-adm_bank scan-flush-selftest
+	$(MAKE) xcheck-lihir_adm xcheck-adm_bank xcheck-selftest scan-flush-adm_bank scan-flush-selftest \
+	  cell-checks-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/adm_bank.toml --only lock,design,bench --out $(CI_OUT)/ci_adm_bank

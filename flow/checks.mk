@@ -26,7 +26,7 @@ BANK_SCAN_OFFSETS := 0,12,24,36
         scan-flush-adm_bank scan-flush-lihir_adm scan-flush-selftest \
         xcheck-lihir_adm xcheck-lihir_adm-netlist xcheck-adm_bank xcheck-adm_bank-netlist xcheck-selftest
 
-checks:          checks-scan checks-reset checks-selftest
+checks:          checks-scan checks-reset checks-selftest vt-share-adm_bank vt-share-lihir_adm cell-checks-selftest
 checks-scan:     scan-flush-adm_bank scan-flush-lihir_adm
 checks-reset:    xcheck-lihir_adm xcheck-lihir_adm-netlist xcheck-adm_bank xcheck-adm_bank-netlist
 checks-selftest: scan-flush-selftest xcheck-selftest
