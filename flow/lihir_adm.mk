@@ -9,6 +9,11 @@ LIHIR_ADM_SCAN_SDC ?= constraints/lihir_adm_scan.sdc
 LIHIR_ADM_BANK_LEF ?= $(BUILD)/adm_bank/views/adm_bank.lef
 LIHIR_ADM_BANK_LIB ?= $(BUILD)/adm_bank/views/adm_bank_ss.lib
 LIHIR_ADM_SOUTH    ?= MX
+LIHIR_ADM_NORTH    ?= R0
+LIHIR_ADM_CHANNEL_ROWS ?= 37
+LIHIR_ADM_VCHANNEL ?= 10.0
+LIHIR_ADM_SELECTS  ?= strips
+LIHIR_ADM_PINS_FOLLOW ?= 1
 LIHIR_ADM_STRIP_ROWS ?= 100
 LIHIR_ADM_REPEATERS ?= 0
 LIHIR_ADM_RETURN_ROWS ?= 20
@@ -32,7 +37,9 @@ LIHIR_ADM_ENV = LIHIR_ADM_OUT=$(LIHIR_ADM_OUT) LIHIR_ADM_NETLIST=$(LIHIR_ADM_NET
                 LIHIR_ADM_STRIP_ROWS=$(LIHIR_ADM_STRIP_ROWS) LIHIR_ADM_REPEATERS=$(LIHIR_ADM_REPEATERS) \
                 LIHIR_ADM_RETURN_ROWS=$(LIHIR_ADM_RETURN_ROWS) LIHIR_ADM_PIN_GAP_ROWS=$(LIHIR_ADM_PIN_GAP_ROWS) \
                 LIHIR_ADM_TRUNK_NDR=$(LIHIR_ADM_TRUNK_NDR) LIHIR_ADM_ROUTE_ADJUST=$(LIHIR_ADM_ROUTE_ADJUST) \
-                THREADS=$(LIHIR_ADM_THREADS)
+                LIHIR_ADM_NORTH=$(LIHIR_ADM_NORTH) LIHIR_ADM_CHANNEL_ROWS=$(LIHIR_ADM_CHANNEL_ROWS) \
+                LIHIR_ADM_VCHANNEL=$(LIHIR_ADM_VCHANNEL) LIHIR_ADM_SELECTS=$(LIHIR_ADM_SELECTS) \
+                LIHIR_ADM_PINS_FOLLOW=$(LIHIR_ADM_PINS_FOLLOW) THREADS=$(LIHIR_ADM_THREADS)
 
 # ---------------------------------------------------------------------
 # Content sums
@@ -64,7 +71,9 @@ lihir_adm_inputs = $(foreach file,$(LIHIR_ADM_COMMON) $(1),$(call lihir_adm_sum,
 # repeaters are settings: they count by content
 LIHIR_ADM_SETTINGS = south $(LIHIR_ADM_SOUTH) strip_rows $(LIHIR_ADM_STRIP_ROWS) \
                      repeaters $(LIHIR_ADM_REPEATERS) return_rows $(LIHIR_ADM_RETURN_ROWS) pin_gap_rows $(LIHIR_ADM_PIN_GAP_ROWS) \
-                     trunk_ndr $(LIHIR_ADM_TRUNK_NDR) route_adjust $(LIHIR_ADM_ROUTE_ADJUST)
+                     trunk_ndr $(LIHIR_ADM_TRUNK_NDR) route_adjust $(LIHIR_ADM_ROUTE_ADJUST) \
+                     north $(LIHIR_ADM_NORTH) channel_rows $(LIHIR_ADM_CHANNEL_ROWS) vchannel $(LIHIR_ADM_VCHANNEL) \
+                     selects $(LIHIR_ADM_SELECTS) pins_follow $(LIHIR_ADM_PINS_FOLLOW)
 
 $(LIHIR_ADM_OUT)/settings: lihir_adm-always
 	@mkdir -p $(LIHIR_ADM_OUT)

@@ -70,8 +70,8 @@ puts [format "floorplan: die %.3f x %.3f um, west strip %.3f um, strips %.3f um,
 # ---------------------------------------------------------------------
 # The south row is mirrored so that its pin edge faces the south strip.
 set bank_places [list \
-    [list $west_x $north_y R0] \
-    [list $east_x $north_y R0] \
+    [list $west_x $north_y $north_orient] \
+    [list $east_x $north_y $north_orient] \
     [list $west_x $south_y $south_orient] \
     [list $east_x $south_y $south_orient]]
 
@@ -117,10 +117,15 @@ report_tap_reach $tap_master 30.0
 # Channel keep-out
 # ---------------------------------------------------------------------
 # Soft blockages keep the global placer's logic out of the channels, which
-# are left to repeaters and clock buffers.
+# are left to repeaters and clock buffers. Where the return selects stand
+# in the horizontal channel, only the vertical one is kept out.
 set vertical_channel [list [expr {$west_x + $bank_width}] $south_y $east_x [expr {$north_y + $bank_height}]]
 set horizontal_channel [list $west_x [expr {$south_y + $bank_height}] $die_width $north_y]
-foreach area [list $vertical_channel $horizontal_channel] {
+set keep_out [list $vertical_channel]
+if {$select_area eq "strips"} {
+    lappend keep_out $horizontal_channel
+}
+foreach area $keep_out {
     lassign $area x1 y1 x2 y2
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \

@@ -69,6 +69,62 @@ proc return_cone {client} {
     return [dict keys $cone]
 }
 
+# Of a return cone, the cells that the partitions' outputs reach, less
+# the response registers' hold selects, which take the register's own
+# output and stay beside it
+proc bank_return_cells {cone} {
+    set members [dict create]
+    foreach inst $cone {
+        dict set members $inst 1
+    }
+    set reached [dict create]
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "adm_bank"} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![dict exists $members $inst] || [dict exists $reached $inst]} {
+                continue
+            }
+            dict set reached $inst 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    set cells {}
+    dict for {inst unused} $reached {
+        set hold 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [string match "u_response*" [[$driver getInst] getName]]
+                    && [regexp {^(DFF|SDF)} [[[$driver getInst] getMaster] getName]]} {
+                    set hold 1
+                }
+            }
+        }
+        if {!$hold} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -119,9 +175,35 @@ foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
     set bank_east [expr {max($bank_east, [[$inst getBBox] xMax])}]
 }
 
-set north_cone [concat [return_cone 0] [return_cone 1]]
-set south_cone [concat [return_cone 2] [return_cone 3]]
-foreach strip {north south} cone [list $north_cone $south_cone] other [list $south_cone $north_cone] {
+# With the pin edges facing the horizontal channel, all four clients'
+# selects stand in it, between the two rows' pin lanes.
+if {$select_area ne "strips"} {
+    set halo_dbu [expr {round($macro_halo * $dbu)}]
+    set lane_dbu [expr {round($pin_gap_rows * $row_height * $dbu)}]
+    set channel_low  $bank_low
+    set channel_high $bank_high
+    foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set channel_low [expr {max($channel_low, [$box yMax])}]
+        } else {
+            set channel_high [expr {min($channel_high, [$box yMin])}]
+        }
+    }
+    dict set strips channel [list $bank_west [expr {$channel_low + $halo_dbu + $lane_dbu}] \
+                                 [$core xMax] [expr {$channel_high - $halo_dbu - $lane_dbu}]]
+    set all_cones [concat [return_cone 0] [return_cone 1] [return_cone 2] [return_cone 3]]
+    if {$select_area eq "channel_cones"} {
+        set region_cones [list channel $all_cones {}]
+    } else {
+        set region_cones [list channel [bank_return_cells $all_cones] {}]
+    }
+} else {
+    set north_cone [concat [return_cone 0] [return_cone 1]]
+    set south_cone [concat [return_cone 2] [return_cone 3]]
+    set region_cones [list north $north_cone $south_cone south $south_cone $north_cone]
+}
+foreach {strip cone other} $region_cones {
     set region [odb::dbRegion_create $block ${strip}_strip]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}[dict get $strips $strip]
@@ -202,6 +284,7 @@ foreach region [$block getRegions] {
 # port nets then run along the die edge on the strips' few horizontal
 # tracks. The pins are placed again over the placed registers, each
 # client kept to its own stretch of edge above its partition column.
+# With pins_follow 0 the floorplan's bit order stands.
 set half_x [expr {$centre_x / double($dbu)}]
 set client_spans [list \
     0 top    [expr {$bank_west / double($dbu)}] $half_x \
@@ -209,6 +292,9 @@ set client_spans [list \
     2 bottom [expr {$bank_west / double($dbu)}] $half_x \
     3 bottom $half_x [expr {$bank_east / double($dbu)}]]
 source $flow_dir/lib/pins.tcl
+if {!$pins_follow} {
+    set client_spans {}
+}
 foreach {client edge low high} $client_spans {
     set groups {}
     foreach port [$block getBTerms] {

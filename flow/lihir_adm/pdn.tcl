@@ -135,8 +135,26 @@ foreach inst [$block getInsts] {
     }
 }
 # Rows within 2 um of a partition are cut short by its halo and keep
-# their stacks, as do the channels and the west strip.
+# their stacks, as do the channels and the west strip. Where the return
+# selects stand in the horizontal channel, its rows are thinned as the
+# strips' are.
 set margin [expr {round(2.0 * $dbu)}]
+set thin_low  $band_high
+set thin_high $band_high
+if {$select_area ne "strips"} {
+    set thin_low  $band_low
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            set thin_low [expr {max($thin_low, [$box yMax] + $margin)}]
+        } else {
+            set thin_high [expr {min($thin_high, [$box yMin] - $margin)}]
+        }
+    }
+}
 set removed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -159,7 +177,8 @@ foreach net_name {VDD VSS} {
                 set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
                 set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
             }
-            if {$x < $strip_west || ($y > $band_low - $margin && $y < $band_high + $margin)} {
+            set in_channel [expr {$y > $thin_low && $y < $thin_high}]
+            if {$x < $strip_west || (!$in_channel && $y > $band_low - $margin && $y < $band_high + $margin)} {
                 continue
             }
             set inside 0

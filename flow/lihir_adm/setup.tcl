@@ -32,12 +32,20 @@ set site          asap7sc7p5t
 set row_height    0.270
 set column_grid   0.432
 set strip_rows    [expr {[info exists ::env(LIHIR_ADM_STRIP_ROWS)] ? $::env(LIHIR_ADM_STRIP_ROWS) : 100}]
-set channel_rows  37
-set channel_min   10.0
+set channel_rows  [expr {[info exists ::env(LIHIR_ADM_CHANNEL_ROWS)] ? $::env(LIHIR_ADM_CHANNEL_ROWS) : 37}]
+set channel_min   [expr {[info exists ::env(LIHIR_ADM_VCHANNEL)] ? $::env(LIHIR_ADM_VCHANNEL) : 10.0}]
 set channel_max   12.0
 set macro_halo    1.08
 set client_pin_pitch 0.144
 set south_orient  [expr {[info exists ::env(LIHIR_ADM_SOUTH)] ? $::env(LIHIR_ADM_SOUTH) : "MX"}]
+set north_orient  [expr {[info exists ::env(LIHIR_ADM_NORTH)] ? $::env(LIHIR_ADM_NORTH) : "R0"}]
+
+# Return selects in the client strips, or in the horizontal channel when
+# the partitions' pin edges face it: channel holds the cells that the
+# partitions' outputs reach, channel_cones the whole cones up to the
+# response registers, their hold selects included
+set select_area   [expr {[info exists ::env(LIHIR_ADM_SELECTS)] ? $::env(LIHIR_ADM_SELECTS) : "strips"}]
+set pins_follow   [expr {[info exists ::env(LIHIR_ADM_PINS_FOLLOW)] ? $::env(LIHIR_ADM_PINS_FOLLOW) : 1}]
 
 set bank_master  adm_bank
 set copy_master  fakeram7_64x256
