@@ -244,3 +244,75 @@ in the following table.
        (27 um), the die 493.02 by 246.51 um, since 37-row strips still
        overflowed by more than 200,000 with the stacks thinned.
      - top global route without overflow (runs/lihir_adm_congestion.rst)
+
+4. Review of the changed crossing scheme
+========================================
+
+The plan change of the first outline attempt (both rows' pin edges on the
+horizontal channel, all return selects in it) was reviewed against the
+requirements alone, with its track counts, timing, power and pin cases
+worked by hand. The findings and the runs that cover them are listed in
+the following table. The scheme was not adopted (Outline attempt 1: pin
+edges on the channel).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 35 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status
+     - Covered by
+   * - C1
+     - The four far-column selections (2,088 wires) cross the centre line in
+       an 11.88 um channel with about 760 horizontal tracks on M2, M4 and
+       M6, and the 12 um channel limit allows no more.
+     - high
+     - Confirmed: global route overflowed by 14,618 tracks, worst in the
+       channel beside the centre line; about 2,000 crossing nets took M6
+       over the partitions.
+     - runs/lihir_adm_outline_crossing.rst, runs 1b to 1f
+   * - C2
+     - Each crossing wire on M6 over a partition needs an M7 segment at the
+       channel edge of both columns, which the plan's M7 count left out
+       (about 1,400 of 1,851 tracks).
+     - medium
+     - Confirmed: 1,598 M7 guides at the pin edge of bank 0, against 1,216
+       in the committed floorplan.
+     - guide counts, runs/lihir_adm_outline_crossing.rst, section 2
+   * - C3
+     - The 8.91 um strips carry 248 to 496 instruction-word wires from the
+       west strip on about 450 usable tracks.
+     - medium
+     - Open; the attempt overflowed in the channel first, and no strip
+       overflow was separated out.
+     - \-
+   * - C4
+     - The channel's ~7,400 select cells on rails fed every 30.7 um can
+       drop 14 to 18 mV, the top's whole 2.5% share.
+     - high
+     - Open; no drop was computed for the attempt, because it did not
+       route.
+     - \-
+   * - C5
+     - The 47% outline is 3.6 um too low for two 91.26 um partitions, an
+       11.88 um channel and 8.91 um strips, and the west strip does not
+       hold the copies at a 4.5 um vertical channel.
+     - high
+     - Confirmed: the smallest floorplan was 424.44 by 212.22 um (90,075
+       um2), and 419.04 by 209.52 um with a 4.8 um vertical channel.
+     - runs/lihir_adm_outline_crossing.rst, runs 1b and 1c
+   * - C6
+     - The return path crosses up to 190 um and 91 um with repeaters only in
+       the channels; congestion detours would break it.
+     - medium
+     - Confirmed at global route: -241 to -620 ps on the global-route
+       estimate, with placed slack of -35.6 to +61.6 ps.
+     - placed and global-route timing, same record
+   * - C7
+     - The partitions' clock pins move into the channel, which the trunk
+       does not reach.
+     - medium
+     - Open; no tree was built on the attempt.
+     - \-

@@ -34,6 +34,9 @@ lihir_adm  1e4f4b4     global route         \-        \-        \-         6 edg
 lihir_adm  754d36c     routed, ECO, GDS     -81.8     -248      +14.2 FF   0         0    49,664  lihir_adm_cfg_bus.rst
 lihir_adm  a7564bf     routed, ECO, GDS     +12.5     0         +16.0 FF   0         0    45,534  lihir_adm_cfg_bus.rst
 adm_bank   a7564bf     sign-off             +66.2     0         +5.2 FF    0         0    16,188  adm_bank_route.rst
+lihir_adm  f846367     global route, 1b     -296.4    \-        \-         14,618    \-   \-      lihir_adm_outline_crossing.rst
+lihir_adm  f846367     global route, 2      -268.8    \-        \-         10,706    \-   \-      lihir_adm_outline_porosity.rst
+lihir_adm  f846367     global route, 3b     -308.3    \-        \-         0         \-   \-      lihir_adm_outline_aspect.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch
