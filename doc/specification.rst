@@ -959,6 +959,25 @@ The whole cluster is therefore about 90,000 placed cells (estimate), against
 the requirement's figure of about 106,000, which assumed 22,000 cells per
 partition.
 
+The planned size, measured on the frozen design at ``STAGING_DEPTH`` = 3,
+the top of the accepted range, is listed in the following table. The
+requirement's estimates of 22,000 and 18,000 cells were high, and the
+design is neither padded nor cut to meet them. The locked limits' cell
+ceilings (44,000 and 36,000) are twice those estimates and bound the
+sign-off count only.
+
+=========  ==================================  ==========================================
+Level      Cells                               Measured on
+=========  ==================================  ==========================================
+adm_bank   13,642 synthesized, 16,188 routed   synthesis of the RTL of 36ec457, routed
+                                               layout of a7564bf (standard cells without
+                                               taps and fill)
+lihir_adm  20,213 synthesized, 45,534 routed   synthesis of the RTL of 36ec457, routed
+                                               layout of a7564bf (the routed count holds
+                                               the tree, repair and hold cells)
+cluster    about 110,000 routed                4 x 16,188 + 45,534
+=========  ==================================  ==========================================
+
 13. Kit-update ECO
 ==================
 
