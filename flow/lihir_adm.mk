@@ -371,3 +371,22 @@ $(LIHIR_ADM_OUT)/reports/6_cts_%.txt: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/6
 
 .PHONY: cts-timing-lihir_adm
 cts-timing-lihir_adm: $(LIHIR_ADM_CTS_TIMING)
+
+# ---------------------------------------------------------------------
+# Tree stage on a gated register in the channel
+# ---------------------------------------------------------------------
+LIHIR_ADM_GATE_CASE := $(BUILD)/cases/lihir_adm_gate_in_channel
+
+.PHONY: cts-gate-case-lihir_adm
+cts-gate-case-lihir_adm: $(LIHIR_ADM_OUT)/5_place.odb
+	@rm -rf $(LIHIR_ADM_GATE_CASE) && mkdir -p $(LIHIR_ADM_GATE_CASE)/logs
+	@cp $(LIHIR_ADM_OUT)/settings $(LIHIR_ADM_GATE_CASE)/settings
+	@$(LIHIR_ADM_ENV) LIHIR_ADM_OUT=$(LIHIR_ADM_GATE_CASE) CASE_SOURCE=$(LIHIR_ADM_OUT) \
+	  $(call PNR_RUN_AT,$(LIHIR_ADM_THREADS)) tests/cases/lihir_adm_gate_in_channel.tcl \
+	  > $(LIHIR_ADM_GATE_CASE)/logs/case.log 2>&1 || { tail -n 20 $(LIHIR_ADM_GATE_CASE)/logs/case.log; exit 1; }
+	@grep "^case:" $(LIHIR_ADM_GATE_CASE)/logs/case.log
+	@$(LIHIR_ADM_ENV) LIHIR_ADM_OUT=$(LIHIR_ADM_GATE_CASE) \
+	  $(call PNR_RUN_AT,$(LIHIR_ADM_THREADS)) $(LIHIR_ADM_SCRIPTS)/cts.tcl \
+	  > $(LIHIR_ADM_GATE_CASE)/logs/6_cts.log 2>&1 || { tail -n 20 $(LIHIR_ADM_GATE_CASE)/logs/6_cts.log; exit 1; }
+	@grep -E "clock: .*(scattered|_gap|_channel)" $(LIHIR_ADM_GATE_CASE)/logs/6_cts.log
+	@echo "case: the tree stage passes with a gated register in the channel"

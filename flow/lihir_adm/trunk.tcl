@@ -189,7 +189,31 @@ proc detach_scattered_sinks {net_name pattern} {
 proc hang_scattered_flops {pairs root_name tap_buffer sizes reach scene tolerance} {
     set block [ord::get_db_block]
     set nets [tree_nets $root_name]
-    lassign [arrival_spread [register_clock_pins] $scene] target
+
+    # A clock gate that was taken off the tree leaves its registers with
+    # no arrival until its branch is built, so they count neither in the
+    # target nor as its own probe until then
+    set waiting [dict create]
+    set probes  [dict create]
+    foreach pair $pairs {
+        lassign $pair inst_name pin_name
+        set inst [$block findInst $inst_name]
+        set below {}
+        if {[is_clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+            set below [clock_sinks_below [[$inst findITerm GCLK] getNet]]
+        }
+        foreach iterm $below {
+            dict set waiting [get_full_name [get_pins [$iterm getName]]] 1
+        }
+        dict set probes $inst_name $below
+    }
+    set timed {}
+    foreach pin [register_clock_pins] {
+        if {![dict exists $waiting [get_full_name $pin]]} {
+            lappend timed $pin
+        }
+    }
+    lassign [arrival_spread $timed $scene] target
     set tap_master [[ord::get_db] findMaster $tap_buffer]
     set pin_master [[ord::get_db] findMaster [lindex $sizes 1]]
     set branches {}
@@ -231,21 +255,25 @@ proc hang_scattered_flops {pairs root_name tap_buffer sizes reach scene toleranc
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $drive
         $iterm connect $drive
-        lappend branches [list $buffer $iterm]
+        lappend branches [list $buffer $iterm [dict get $probes $inst_name]]
         lappend buffers $tap $buffer
     }
     estimate_parasitics -placement
 
+    # A gate's branch is sized for the mean arrival at its registers
     set open 0
     foreach entry $branches {
-        lassign $entry buffer iterm
-        set pin [get_pins [$iterm getName]]
+        lassign $entry buffer iterm below
+        set pins [get_pins [$iterm getName]]
+        if {[llength $below]} {
+            set pins [lmap sink $below {get_pins [$sink getName]}]
+        }
         set best_master [$buffer getMaster]
-        set best_miss [expr {abs([clock_pin_arrival $pin $scene] - $target)}]
+        set best_miss [expr {abs([lindex [arrival_spread $pins $scene] 0] - $target)}]
         foreach size $sizes {
             $buffer swapMaster [[ord::get_db] findMaster $size]
             estimate_parasitics -placement
-            set miss [expr {abs([clock_pin_arrival $pin $scene] - $target)}]
+            set miss [expr {abs([lindex [arrival_spread $pins $scene] 0] - $target)}]
             if {$miss < $best_miss} {
                 set best_miss $miss
                 set best_master [$buffer getMaster]
@@ -253,7 +281,7 @@ proc hang_scattered_flops {pairs root_name tap_buffer sizes reach scene toleranc
         }
         $buffer swapMaster $best_master
         estimate_parasitics -placement
-        set arrival [clock_pin_arrival $pin $scene]
+        set arrival [lindex [arrival_spread $pins $scene] 0]
         puts [format "clock: %-36s %-20s arrival %6.1f  miss %5.1f" [$iterm getName] [$best_master getName] \
             $arrival [expr {$arrival - $target}]]
         if {$best_miss > $tolerance} {
