@@ -48,7 +48,7 @@ module lihir_adm_tb;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
 
-  wire  [55:0]  scan_out;
+  wire  [63:0]  scan_out;
 
   lihir_adm dut (
     .clk_core      (clk_core),
@@ -106,7 +106,7 @@ module lihir_adm_tb;
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .scan_en       (1'b0),
-    .scan_in       (56'd0),
+    .scan_in       (64'd0),
     .scan_out      (scan_out)
   );
 
@@ -146,6 +146,8 @@ module lihir_adm_tb;
   real     reg_period;
   real     reg_phase;
   real     watchdog_ns;
+  realtime core_rise_at = -1.0;
+  realtime reg_rise_at  = -1.0;
 
 
   // ===================================================================
@@ -156,6 +158,7 @@ module lihir_adm_tb;
     clk_core = 1'b0;
     #(core_phase);
     forever begin
+      core_rise_at = $realtime;
       clk_core = 1'b1;
       #(core_high);
       clk_core = 1'b0;
@@ -168,6 +171,7 @@ module lihir_adm_tb;
     clk_reg = 1'b0;
     #(reg_phase);
     forever begin
+      reg_rise_at = $realtime;
       clk_reg = 1'b1;
       #(reg_period / 2.0);
       clk_reg = 1'b0;
@@ -293,6 +297,28 @@ module lihir_adm_tb;
 
 
 
+
+  // ===================================================================
+  // Output edges
+  // ===================================================================
+  // Every output is held for a whole cycle of its clock, so in zero-delay
+  // simulation it changes only in the time step of a rising edge. The clock
+  // processes note the edge time before the edge. The cycle checks sample
+  // at the falling edge, before that edge's updates, so only this check
+  // sees a register that loads on the falling edge.
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_core_edges
+    always @(rsp_valid[c], rsp_data[c], rsp_instr[c], rsp_tag[c], rsp_err[c], slot[c], ready[c]) begin
+      if (core_rise_at >= 0.0 && $realtime != core_rise_at && !finished) begin
+        ops.fail($sformatf("client %0d outputs changed %0.3f ns after the rising clk_core edge", c, $realtime - core_rise_at));
+      end
+    end
+  end
+
+  always @(reg_ack, reg_rdata) begin
+    if (reg_rise_at >= 0.0 && $realtime != reg_rise_at && !finished) begin
+      ops.fail($sformatf("reg_ack or reg_rdata changed %0.3f ns after the rising clk_reg edge", $realtime - reg_rise_at));
+    end
+  end
 
   // ===================================================================
   // Register port monitor
