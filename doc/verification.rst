@@ -76,9 +76,21 @@ design's combinational logic in the simulator, so a flop behind an
 ``assign`` sampled a stale input (seen in the mutant check's reading of the
 RTL, where every next state is an ``assign``).
 
-One weakness is known. The bench checks that an access raised in the first
-cycle after register reset is acknowledged within its timeout, not the edge
-at which the port takes it.
+Every run also checks that each client output and each register-port
+output changes only in the time step of a rising edge of its own clock.
+The other checks sample at the falling edge, so a register that loaded on
+the falling edge looked the same to them. Scratch copies of the RTL with
+the clock inverted at a response register's clock gate fail this check in
+every run, and so does a register port whose outputs lag by 1 ns.
+
+Two weaknesses are known. The bench checks that an access raised in the
+first cycle after register reset is acknowledged within its timeout, not the
+edge at which the port takes it. A staging word's clock gate with its clock
+inverted is not seen (a mutant of the sign-off draw survives): the word
+takes its value half a cycle early and is read only after its commit. The
+bench also fails when the simulator starts every register from X or from
+random values (it stops at a bank's staging drain), which is not yet
+explained.
 
 2. Figures
 ==========
