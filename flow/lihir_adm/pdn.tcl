@@ -117,6 +117,7 @@ remove_supply_pins_except M9
 # strap pair, 30.7 um apart, and the rails take turns, so that a column
 # holds only one rail stack in eight.
 set rail_stack_every 8
+
 set core_y0 [[$block getCoreArea] yMin]
 set keep_boxes {}
 set strip_west [[$block getDieArea] xMax]
@@ -156,6 +157,7 @@ if {$select_area ne "strips"} {
     }
 }
 set removed 0
+set rail_ties [dict create]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
@@ -193,7 +195,13 @@ foreach net_name {VDD VSS} {
             }
             set strap [expr {int(floor(($x / double($dbu) - $m7_first + $m7_pitch) / $m7_strap_pitch))}]
             set rail [expr {round(($y - $core_y0) / ($row_height * $dbu)) / 2}]
-            if {($strap - $rail) % $rail_stack_every != 0} {
+            set rail_via [expr {[$sbox isVia] && [[$via getBottomLayer] getName] eq "M2"}]
+            if {$rail_via} {
+                set region [expr {$y < $band_low ? "south" : ($y > $band_high ? "north" : "channel")}]
+                dict lappend rail_ties [list $net_name $x $region] $y
+            }
+            if {($strap - $rail) % $rail_stack_every != 0
+                && !$rail_via && !(![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M3")} {
                 odb::dbSBox_destroy $sbox
                 incr removed
             }
@@ -201,6 +209,31 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "pdn: $removed rail stack shapes taken out, each rail stacked at every $rail_stack_every strap pairs"
+
+# ---------------------------------------------------------------------
+# Rail ties on M3
+# ---------------------------------------------------------------------
+# A rail then reached a stack only every 30.7 um, and the sign-off drop
+# map peaked at 21.7 mV on VSS in the north strip. Each thinned stack
+# keeps its M2-to-M3 via, and one M3 wire along each strap column joins
+# those vias to the column's full stacks, a few rails away. M3 runs
+# across the horizontal layers, so the strips keep their tracks.
+set m3 [$tech findLayer M3]
+set tie_half [expr {round(0.009 * $dbu)}]
+set ties 0
+dict for {key ys} $rail_ties {
+    lassign $key net_name x region
+    if {[llength $ys] < 2} {
+        continue
+    }
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set low  [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    odb::dbSBox_create $swire $m3 [expr {$x - $tie_half}] [expr {$low - $tie_half}] \
+        [expr {$x + $tie_half}] [expr {$high + $tie_half}] STRIPE
+    incr ties
+}
+puts "pdn: $ties M3 rail ties along the strap columns"
 
 # ---------------------------------------------------------------------
 # Checks
