@@ -24,6 +24,11 @@ include flow/adm_bank.mk
 include flow/lihir_adm.mk
 
 # ---------------------------------------------------------------------
+# Updated kit for the ECO
+# ---------------------------------------------------------------------
+include flow/kit.mk
+
+# ---------------------------------------------------------------------
 # Own checks: scan flush, four-state reset, banned cells and SLVT share
 # ---------------------------------------------------------------------
 include flow/checks.mk
