@@ -33,6 +33,7 @@ include flow/kit.mk
 # ---------------------------------------------------------------------
 include flow/checks.mk
 include flow/cellchecks.mk
+include flow/drc_pins.mk
 
 # ---------------------------------------------------------------------
 # Protocol models (outside CI)
