@@ -27,6 +27,7 @@ include flow/lihir_adm.mk
 # Updated kit for the ECO
 # ---------------------------------------------------------------------
 include flow/kit.mk
+include flow/adm_bank_eco.mk
 
 # ---------------------------------------------------------------------
 # Own checks: scan flush, four-state reset, banned cells and SLVT share

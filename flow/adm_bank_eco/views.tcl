@@ -1,0 +1,23 @@
+# =====================================================================
+# views.tcl  Abstract and per-corner timing views of the adm_bank ECO
+# =====================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# One session per corner, so that no view takes another corner's delays
+set views $out/views
+file mkdir $views
+read_stage $out/final.odb
+read_spef $out/final.spef
+set ::clock_tree_built 1
+
+# The view writer would add the port driver to every arc
+set ::env(SDC_NO_DRIVERS) 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+
+write_block_timing $views/adm_bank_$corner.lib adm_bank_$corner adm_bank
+if {$corner eq "ss"} {
+    write_block_abstract $views/adm_bank.lef {M6 M7 M8 M9}
+}
+run_hook views

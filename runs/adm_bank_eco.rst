@@ -1,0 +1,114 @@
+..
+   =====================================================================
+   adm_bank_eco.rst  Kit-update ECO of the bank partition
+   =====================================================================
+
+=====================================
+Kit-update ECO of the bank partition
+=====================================
+
+The ECO starts from the frozen routed partition in ``build/adm_bank``
+and the kit copy of ``scripts/kit_update.py``. Its figures come from one
+run of ``make eco-adm_bank`` and one whole sign-off run of
+``signoff/adm_bank_eco.toml`` (signoff 1.6d) on the layout that run made.
+The flow's own timing reads the SPEF that the stage writes, extracted
+with the copy's rules.
+
+The patched cells are placed and routed before they are timed, because
+the extractor refuses the patched database while the new cells overlap
+the frozen wires (``RCX-0577 12460 faults of the layout; no parasitics
+are kept``). The stages are therefore patch, equivalence, placement and
+route of the patch, repair on its extraction, placement and route of the
+repair, and the final database with its views.
+
+1. Patch and equivalence
+========================
+
+The frozen netlist holds 3,786 banned instances. The table
+``eco/decompose.txt`` swaps 3,188 of them in place and decomposes 598
+into two legal cells each, which adds 598 cells. The counts are given
+in the following table.
+
+=================  =========  ====================================
+Banned cell        Instances  Replacement
+=================  =========  ====================================
+XNOR2xp5           1,836      XNOR2x2
+OAI22xp33          802        OAI22xp5
+OAI322xp33         555        OR3x1 and OAI221xp5
+XOR2xp5            404        XOR2x2
+AOI22xp33          72         AOI22xp5
+OAI21xp33          41         OAI21xp5
+AOI21xp33          27         AOI21xp5
+OAI32xp33          18         OR2x2 and OAI22xp5
+AOI321xp33         7          AND2x2 and AOI221xp5
+OAI31xp33          3          OAI31xp67
+AOI31xp33          3          AOI31xp67
+other xp33 only    18         two cells each, per the table
+=================  =========  ====================================
+
+The patched netlist was proved equal to the frozen ``final.v`` with
+registers paired and scan included: ``EQUIVALENT (exit 0) ... mode
+strict, register by register``, in 2 s. The same job on a copy with one
+XNOR2x2 turned into an XOR2x2 ends ``NOT-EQUIVALENT (exit 1)``
+(``make eco-equiv-selftest``). The table check passes for 100 masters
+(25 rows in four flavours) and fails on each of its six bad rows in
+``tests/cases/decompose_bad_rows.txt`` (``make eco-table-selftest``).
+
+2. Timing
+=========
+
+The 10% wire capacitance alone takes 11.7 ps of setup from the frozen
+layout at SS. The patch takes 66 ps more, on the staging-to-encoder
+paths, where the OR3 in front of each OAI322 decomposition and the six
+levels of XNOR2x2 at light load add to the path. Repair resized 59
+cells (8 up, 17 down, 34 in Vt) and inserted 2 hold buffers, with a
+setup margin of 25 ps. The flow's figures are given in the following
+table, in ps.
+
+=========================================  ==========  ==========  =========  =========
+Layout                                     SS func     SS shift    FF func    FF shift
+                                           setup       setup       hold       hold
+=========================================  ==========  ==========  =========  =========
+frozen, kit rules                          +57.4       +3,244.0    +5.9       +5.9
+frozen, updated rules                      +45.7       +3,240.8    +7.0       +7.0
+patched and routed, before repair          -20.4       +3,239.3    +7.0       +7.0
+after repair, routed                       +19.9       +3,239.2    +7.6       +7.6
+sign-off of the ECO                        +31.5       +3,263.2    +7.6       +7.6
+=========================================  ==========  ==========  =========  =========
+
+A first run with a 10 ps margin left +10.0 ps after routing.
+
+3. Layout
+=========
+
+Both incremental routes ended with no violation: 9,299 nets routed again
+after the patch and 156 after repair. The frozen check keeps ports, pins,
+pin order, outline and the clock tree, and all five pass (cells_added
+600, cells_resized 3,840, cells_moved 1,727). The ten macros' entries in
+COMPONENTS, the PINS section and the DIEAREA of the frozen and the ECO
+DEF are identical. Utilization rises from
+53.0% to 53.6% on the fixed outline. The SLVT share is 0.46%
+(``scripts/vt_share.py``), and ``scripts/banned_cells.py`` finds no
+banned master in the ECO's netlist, DEF or GDS.
+
+4. Sign-off
+===========
+
+The whole run ends SIGNOFF FAIL with 29 checks passed, on one failing
+check: record. The kit copy was written again while the first whole run
+went on, so the run was repeated on the copy as it now stands (which
+``scripts/kit_update.py --check`` passes) with the same verdict and
+figures. It compares the ECO's figures with the frozen
+partition's rows of ``runs/signoff.csv``, because the ECO keeps the
+name ``adm_bank``.
+
+=================  =============  ============  =============
+Figure             Recorded       ECO           Allowed
+=================  =============  ============  =============
+cell_area_um2      2,610.7        2,711.6       52.2
+setup_slack_ns     0.066234       0.031483      0.0182
+=================  =============  ============  =============
+
+Both moves come from the kit update itself: the legal XOR and XNOR
+cells alone add about 65 um2. The record is not renewed here, and
+``--record`` would move the frozen configuration's rows as well.
