@@ -95,20 +95,9 @@ signoff-lihir_adm: layout-lihir_adm routed-lihir_adm
 	$(SIGNOFF) run signoff/lihir_adm.toml --out $(CI_OUT)/lihir_adm
 
 # ---------------------------------------------------------------------
-# Hand-off views
+# Hand-off views of the frozen design and the ECO
 # ---------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: routed-adm_bank routed-lihir_adm
-	mkdir -p $(HANDOFF)/adm_bank $(HANDOFF)/lihir_adm
-	cp $(BUILD)/adm_bank/final.gds $(BUILD)/adm_bank/final.v $(BUILD)/adm_bank/final.spef $(HANDOFF)/adm_bank/
-	cp $(BUILD)/adm_bank/views/adm_bank.lef $(BUILD)/adm_bank/views/adm_bank_*.lib $(HANDOFF)/adm_bank/
-	cp constraints/adm_bank.sdc $(HANDOFF)/adm_bank/
-	cp $(BUILD)/lihir_adm/final.gds $(BUILD)/lihir_adm/final.v $(BUILD)/lihir_adm/final.spef $(HANDOFF)/lihir_adm/
-	cp $(BUILD)/lihir_adm/views/lihir_adm.lef $(BUILD)/lihir_adm/views/lihir_adm_*.lib $(HANDOFF)/lihir_adm/
-	cp constraints/lihir_adm.sdc constraints/lihir_adm_scan.sdc $(HANDOFF)/lihir_adm/
-	@echo "hand-off views of adm_bank and lihir_adm in $(HANDOFF)"
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -185,7 +185,7 @@ $(LIHIR_ADM_OUT)/reports/final_%.txt: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/f
 	@head -n 1 $@
 
 LIHIR_ADM_VIEWS     := $(LIHIR_ADM_OUT)/views
-LIHIR_ADM_VIEW_LIBS := $(foreach corner,ss ff,$(LIHIR_ADM_VIEWS)/lihir_adm_$(corner).lib)
+LIHIR_ADM_VIEW_LIBS := $(foreach corner,ss tt ff,$(LIHIR_ADM_VIEWS)/lihir_adm_$(corner).lib)
 
 $(LIHIR_ADM_VIEWS)/lihir_adm_%.lib: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/final.odb $(LIHIR_ADM_SDC) \
                                       $(LIHIR_ADM_SCRIPTS)/views.tcl) $(LIHIR_ADM_OUT)/final.spef $(LIHIR_ADM_BANK_LIBS)
@@ -307,11 +307,12 @@ LIHIR_ADM_FLAT_OUT    ?= $(LIHIR_ADM_OUT)/flat
 LIHIR_ADM_FLAT_CASES  := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner)))
 LIHIR_ADM_FLAT_MARGIN ?= 0
 LIHIR_ADM_FLAT_BANK_SPEF ?= $(BUILD)/adm_bank/final.spef
+LIHIR_ADM_FLAT_BANK_NETLIST ?= $(BUILD)/adm_bank/final.v
 
 flat_timing_env = PLATFORM=$(PLATFORM) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(LIHIR_ADM_SDC) $(LIHIR_ADM_SCAN_SDC)" \
                   FLAT_TOP_NETLIST=$(LIHIR_ADM_OUT)/$(LIHIR_ADM_FLAT_STAGE).v \
                   FLAT_TOP_SPEF=$(if $(filter final,$(LIHIR_ADM_FLAT_STAGE)),$(LIHIR_ADM_OUT)/final.spef,$(LIHIR_ADM_OUT)/$(LIHIR_ADM_FLAT_STAGE)_$(2).spef) \
-                  FLAT_BANK_NETLIST=$(BUILD)/adm_bank/final.v FLAT_BANK_SPEF=$(LIHIR_ADM_FLAT_BANK_SPEF) \
+                  FLAT_BANK_NETLIST=$(LIHIR_ADM_FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(LIHIR_ADM_FLAT_BANK_SPEF) \
                   FLAT_REPORT=$(3)/$(1)_$(2).txt FLAT_SETUP_MARGIN=$(4)
 
 # run_flat_timing: mode, corner, report folder, setup margin
@@ -337,6 +338,22 @@ flat-timing-lihir_adm: $(LIHIR_ADM_OUT)/$(LIHIR_ADM_FLAT_STAGE).odb
 
 flat-timing-lihir_adm-%:
 	$(call run_flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(LIHIR_ADM_FLAT_OUT),$(LIHIR_ADM_FLAT_MARGIN))
+
+# The ECO's layouts at both levels, on the updated kit's Liberty; their
+# parasitics come from its extraction rules. The cases run without
+# prerequisites, so that no frozen stage is made in the ECO's folder.
+.PHONY: flat-timing-eco-lihir_adm
+flat-timing-eco-lihir_adm:
+	@failed=""; \
+	for case in $(LIHIR_ADM_FLAT_CASES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-lihir_adm-$$case \
+	    LIHIR_ADM_OUT=$(BUILD)/lihir_adm_eco PLATFORM=$(BUILD)/kit_update \
+	    LIHIR_ADM_FLAT_OUT=$(BUILD)/lihir_adm_eco/flat \
+	    LIHIR_ADM_FLAT_BANK_NETLIST=$(BUILD)/adm_bank_eco/final.v \
+	    LIHIR_ADM_FLAT_BANK_SPEF=$(BUILD)/adm_bank_eco/final.spef || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat: lihir_adm ECO FAIL in$$failed"; exit 1; fi; \
+	echo "flat: lihir_adm ECO PASS"
 
 # Each bad input must fail the check: a setup margin of a third of the
 # core period, and a partition SPEF that does not exist
