@@ -28,6 +28,7 @@ include flow/lihir_adm.mk
 # ---------------------------------------------------------------------
 include flow/kit.mk
 include flow/adm_bank_eco.mk
+include flow/lihir_adm_eco.mk
 
 # ---------------------------------------------------------------------
 # Own checks: scan flush, four-state reset, banned cells and SLVT share
@@ -76,9 +77,11 @@ ci-early: place-adm_bank synth-lihir_adm
 # ---------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run lists
 # every open item; the target fails at the end if any step failed.
-SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm signoff-adm_bank signoff-lihir_adm flat-timing-lihir_adm checks
+SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm signoff-adm_bank signoff-lihir_adm flat-timing-lihir_adm checks \
+                 kit-update-check signoff-adm_bank-eco eco-banned-adm_bank signoff-lihir_adm-eco eco-banned-lihir_adm \
+                 flat-timing-eco-lihir_adm
 
-.PHONY: signoff signoff-adm_bank signoff-lihir_adm
+.PHONY: signoff signoff-adm_bank signoff-lihir_adm signoff-adm_bank-eco signoff-lihir_adm-eco
 
 signoff:
 	@failed=""; \
@@ -93,6 +96,13 @@ signoff-adm_bank: layout-adm_bank routed-adm_bank
 
 signoff-lihir_adm: layout-lihir_adm routed-lihir_adm
 	$(SIGNOFF) run signoff/lihir_adm.toml --out $(CI_OUT)/lihir_adm
+
+# The ECO of each level, on the frozen level's signed-off layout
+signoff-adm_bank-eco: eco-adm_bank
+	$(SIGNOFF) run signoff/adm_bank_eco.toml --out $(CI_OUT)/adm_bank_eco
+
+signoff-lihir_adm-eco: eco-lihir_adm
+	$(SIGNOFF) run signoff/lihir_adm_eco.toml --out $(CI_OUT)/lihir_adm_eco
 
 # ---------------------------------------------------------------------
 # Hand-off views of the frozen design and the ECO

@@ -64,8 +64,11 @@ set_dont_use [get_lib_cells {HB*}]
 repair_design -slew_margin 5 -cap_margin 5
 
 # Setup misses left after routing are repaired on the extraction, before
-# hold, so that hold repair keeps the setup it gets
-repair_timing -setup
+# hold, so that hold repair keeps the setup it gets. Sign-off read the
+# request path to u_bank1 4 ps worse than this session (-12.3 against
+# -8.5 ps on the layout of d120e53), so setup is repaired with a margin.
+set eco_setup_margin 20.0
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells {HB*}]
 
 # Sign-off read hold 8 ps worse than this session on the same routes, so
@@ -80,7 +83,7 @@ unset_clock_uncertainty -hold $copy_clock_pins
 # of commit 754d36c), so slew, load and setup are repaired once more
 set_dont_use [get_lib_cells {HB*}]
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 
 foreach inst [$block getInsts] {
     set name [$inst getName]
