@@ -13,7 +13,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32} {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE_PNG)

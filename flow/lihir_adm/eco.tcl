@@ -67,6 +67,7 @@ repair_design -slew_margin 5 -cap_margin 5
 # hold, so that hold repair keeps the setup it gets. Sign-off read the
 # request path to u_bank1 4 ps worse than this session (-12.3 against
 # -8.5 ps on the layout of d120e53), so setup is repaired with a margin.
+# A margin of 35 ps moved more cells and left -11.2 ps after routing.
 set eco_setup_margin 20.0
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use [get_lib_cells {HB*}]
@@ -85,50 +86,84 @@ set_dont_use [get_lib_cells {HB*}]
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin
 
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && ![[$inst getMaster] isBlock]
-        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Nets of new, moved or resized cells lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
+# Only new and resized cells move, and only the nets of cells that moved
+# or changed are routed again
+proc route_changed_cells {before drc_report} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && ![[$inst getMaster] isBlock]
+            && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]
+            && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -top_routing_layer M7 -droute_end_iter 64 -verbose 1
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+
+proc cell_snapshot {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $before
+}
+
+set drc_report $out/reports/9_eco_drc.rpt
+route_changed_cells $before $drc_report
+
+# ---------------------------------------------------------------------
+# Last setup misses
+# ---------------------------------------------------------------------
+# The routes of the repaired cells move a few bank returns past the
+# margin again (three endpoints at -6 to -11 ps in the run with a 35 ps
+# margin), so the routed layout is extracted once more and those paths
+# are mended by sizing and Vt alone, with a margin of its own.
+set eco_final_margin 15.0
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/9_eco_routed.spef
+foreach scene $repair_corners {
+    read_spef -corner $scene $out/9_eco_routed.spef
+}
+report_corner_summary 9_eco_routed func $out/reports/9_eco_routed.txt
+set before [cell_snapshot]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_final_margin -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
+route_changed_cells $before $drc_report
 
 # ---------------------------------------------------------------------
 # Route and fill
 # ---------------------------------------------------------------------
-set drc_report $out/reports/9_eco_drc.rpt
-detailed_route -output_drc $drc_report -top_routing_layer M7 -droute_end_iter 64 -verbose 1
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
