@@ -996,52 +996,29 @@ each banned type is taken from the first frozen netlist, so the size of the
 ECO is known early.
 
 The compound cells ``O2A1O1Ixp33`` and ``A2O1A1Ixp33`` are AOI-type cells at
-one-third drive as well, and are treated as banned. The banned cells that
-have a legal cell of the same function are replaced as listed in the
-following table.
+one-third drive as well, and are treated as banned, so the update bans 27
+cells in each Vt library (81 in all). Each banned cell is replaced as
+``eco/decompose.txt`` lists it, a table that ``scripts/check_decompose.py``
+proves row by row against the Liberty functions. The main cases are listed
+in the following table.
 
 =====================================  ====================================
 Banned cell                            Replacement
 =====================================  ====================================
-``XOR2xp5``, ``XNOR2xp5``              ``XOR2x2``, ``XNOR2x2`` (narrower
-                                       than the x1 cells in this kit)
+``XOR2xp5``, ``XNOR2xp5``              ``XOR2x2``, ``XNOR2x2`` (the input
+                                       load of xp5 on a narrower cell than
+                                       x1)
 ``AOI21xp33``, ``AOI22xp33``           ``AOI21xp5``, ``AOI22xp5``
 ``OAI21xp33``, ``OAI22xp33``           ``OAI21xp5``, ``OAI22xp5``
 ``AOI31xp33``, ``OAI31xp33``           ``AOI31xp67``, ``OAI31xp67``
 ``O2A1O1Ixp33``                        ``O2A1O1Ixp5``
+AOI and OAI 33, 331, 332, 333          the AO or OA twin and ``INVx1``
+AOI and OAI 222, 311, 32, 321          an ``AND2x2`` or ``OR2x2`` of two
+                                       inputs, then a legal AOI or OAI cell
+``OAI322xp33``                         ``OR3x1`` of A1 to A3, then
+                                       ``OAI221xp5``
+``A2O1A1Ixp33``                        ``AO21x1``, then ``NAND2xp5`` with C
 =====================================  ====================================
-
-Seventeen AOI and OAI functions exist only as xp33. Each is decomposed into
-legal cells as listed in the following table, the AND-OR or OR-AND twin with
-an inverter where a twin exists, and a two-cell form where none does.
-
-===============  =========================================================
-Function         Decomposition
-===============  =========================================================
-AOI222           ``AO222x2``, ``INVx1``
-AOI32            ``AO32x1``, ``INVx1``
-AOI33            ``AO33x2``, ``INVx1``
-AOI331           ``AO331x1``, ``INVx1``
-AOI332           ``AO332x1``, ``INVx1``
-AOI333           ``AO333x1``, ``INVx1``
-AOI311           ``AND3x1`` of A1 to A3, then ``NOR3x1`` with B and C
-AOI321           ``AND3x1`` of A1 to A3, then ``AOI211xp5`` with B1, B2
-                 and C
-OAI222           ``OA222x2``, ``INVx1``
-OAI33            ``OA33x2``, ``INVx1``
-OAI331           ``OA331x1``, ``INVx1``
-OAI332           ``OA332x1``, ``INVx1``
-OAI333           ``OA333x1``, ``INVx1``
-OAI311           ``OR3x1`` of A1 to A3, then ``NAND3x1`` with B1 and C1
-OAI32            ``OR3x1`` of A1 to A3, then ``OAI21xp5`` with B1 and B2
-OAI321           ``OR3x1`` of A1 to A3, then ``OAI211xp5`` with B1, B2
-                 and C
-OAI322           ``OR3x1`` of A1 to A3, then ``OAI221xp5`` with B1, B2,
-                 C1 and C2
-===============  =========================================================
-
-``A2O1A1Ixp33`` has no legal twin either, and is decomposed into ``AO21x1``
-of A1, A2 and B, then ``NAND2xp5`` with C.
 
 The ECO starts from the signed-off frozen databases of each level and keeps
 the outline, pins, macros and partition ports fixed. It replaces every

@@ -27,6 +27,7 @@ AOI31xp33   R,L,SL,SRAM  AOI31xp67                                              
 OAI21xp33   R,L,SL,SRAM  OAI21xp5                                                                             same footprint
 OAI22xp33   R,L,SL,SRAM  OAI22xp5                                                                             same footprint
 OAI31xp33   R,L,SL,SRAM  OAI31xp67                                                                            next drive
+O2A1O1Ixp33 R,L,SL,SRAM  O2A1O1Ixp5                                                                           same function, next drive
 
 # Functions that exist only at xp33
 AOI222xp33  R,L,SL,SRAM  AND2x2(A=C1,B=C2,Y=n1)+AOI221xp5(A1=A1,A2=A2,B1=B1,B2=B2,C=n1,Y=Y)                   AND2 in front
@@ -46,4 +47,5 @@ OAI33xp33   R,L,SL,SRAM  OA33x2(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3,Y=n1)+INVx1(
 OAI331xp33  R,L,SL,SRAM  OA331x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3,C1=C1,Y=n1)+INVx1(A=n1,Y=Y)              OA twin and inverter
 OAI332xp33  R,L,SL,SRAM  OA332x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3,C1=C1,C2=C2,Y=n1)+INVx1(A=n1,Y=Y)        OA twin and inverter
 OAI333xp33  R,L,SL,SRAM  OA333x1(A1=A1,A2=A2,A3=A3,B1=B1,B2=B2,B3=B3,C1=C1,C2=C2,C3=C3,Y=n1)+INVx1(A=n1,Y=Y)  OA twin and inverter
+A2O1A1Ixp33 R,L,SL,SRAM  AO21x1(A1=A1,A2=A2,B=B,Y=n1)+NAND2xp5(A=n1,B=C,Y=Y)                                   AO twin and NAND2
 

@@ -31,8 +31,8 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist_cells import InputError, leaf_counts  # noqa: E402
 
-BANNED_RULE = re.compile(r"(XOR2xp5|XNOR2xp5|AOI\d+xp33|OAI\d+xp33)_ASAP7_75t_(R|L|SL|SRAM)")
-RULE_TEXT = "XOR2xp5, XNOR2xp5, AOI*xp33 and OAI*xp33, Vt R, L, SL and SRAM"
+BANNED_RULE = re.compile(r"(XOR2xp5|XNOR2xp5|AOI\d+xp33|OAI\d+xp33|A2O1A1Ixp33|O2A1O1Ixp33)_ASAP7_75t_(R|L|SL|SRAM)")
+RULE_TEXT = "XOR2xp5, XNOR2xp5, AOI*xp33, OAI*xp33, A2O1A1Ixp33 and O2A1O1Ixp33, Vt R, L, SL and SRAM"
 
 # KLayout renames a structure that two merged files both define
 RENAMED = re.compile(r"\$\d+$")

@@ -13,7 +13,7 @@ banned or marked dont_use, where a swap changes the pin names, where an
 input of the banned cell is left unread, and where a banned master of
 the libraries has no row. The banned masters are those that the kit
 update's rule names in the libraries read (XOR2xp5, XNOR2xp5 and every
-AOI or OAI cell at xp33) and those of LIST (one a line). Exit 0 only if
+AOI or OAI cell at xp33, A2O1A1Ixp33 and O2A1O1Ixp33) and those of LIST (one a line). Exit 0 only if
 every row passes.
 """
 
@@ -24,7 +24,7 @@ import re
 import sys
 
 FLAVOURS = {"R": "_ASAP7_75t_R", "L": "_ASAP7_75t_L", "SL": "_ASAP7_75t_SL", "SRAM": "_ASAP7_75t_SRAM"}
-BAN_RULE = re.compile(r"^(XOR2xp5|XNOR2xp5|AOI\d+xp33|OAI\d+xp33)_ASAP7_75t_(R|L|SL|SRAM)$")
+BAN_RULE = re.compile(r"^(XOR2xp5|XNOR2xp5|AOI\d+xp33|OAI\d+xp33|A2O1A1Ixp33|O2A1O1Ixp33)_ASAP7_75t_(R|L|SL|SRAM)$")
 CELL_CALL = re.compile(r"^(\w+)\((.*)\)$")
 
 

@@ -7,7 +7,8 @@
 usage: kit_update.py [--kit DIR] [--out DIR] [--jobs N]
        kit_update.py --check DIR [--kit DIR] [--jobs N]
 
-The update bans XOR2xp5, XNOR2xp5 and every AOI*xp33 and OAI*xp33 cell
+The update bans XOR2xp5, XNOR2xp5, every AOI*xp33 and OAI*xp33 cell and the
+compound AOI and OAI cells A2O1A1Ixp33 and O2A1O1Ixp33
 in the R, L and SL libraries, and raises wire capacitance per unit
 length by 10% on M1 to M7 with resistance unchanged. The copy is laid
 out as a platform folder, so that PLATFORM or read_kit can point at it:
@@ -31,9 +32,9 @@ a link to that reissue, so its copy holds the reissue's text.
 Banned cells expected. A file's banned cells are those whose names
 match the ban. Every file of a group must ban the same base names (the
 name less its flavour suffix) as the other eight files of that group,
-and as many as the kit release holds: AO 11, OA 12, SIMPLE 2 (XOR2xp5
+and as many as the kit release holds: AO 12, OA 13, SIMPLE 2 (XOR2xp5
 and XNOR2xp5 are required by name), INVBUF and SEQ none. So each of
-the nine flavour and corner libraries bans 25 cells. A file with fewer
+the nine flavour and corner libraries bans 27 cells. A file with fewer
 or more stops the script, which shows a renamed or dropped cell in a
 later release instead of passing it.
 
@@ -62,9 +63,9 @@ SCALED_LAYERS  = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CAP_TOLERANCE  = 1e-6
 SAME_TOLERANCE = 1e-12
 
-BAN = re.compile(r"(XOR2xp5|XNOR2xp5|AOI\w*xp33|OAI\w*xp33)_ASAP7_75t_(R|L|SL)")
+BAN = re.compile(r"(XOR2xp5|XNOR2xp5|AOI\w*xp33|OAI\w*xp33|A2O1A1Ixp33|O2A1O1Ixp33)_ASAP7_75t_(R|L|SL)")
 REQUIRED_BASES = {"SIMPLE": {"XOR2xp5", "XNOR2xp5"}}
-RELEASE_COUNTS = {"AO": 11, "INVBUF": 0, "OA": 12, "SEQ": 0, "SIMPLE": 2}
+RELEASE_COUNTS = {"AO": 12, "INVBUF": 0, "OA": 13, "SEQ": 0, "SIMPLE": 2}
 
 # Library groups and release dates, as flow/lib/kit.tcl and sign-off read them
 GROUPS    = [("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SEQ", "220123"), ("SIMPLE", "211120")]

@@ -161,12 +161,13 @@ def write_cases(out):
     banned("netlist_submodule_three_times", 1, r"AOI21xp33_ASAP7_75t_SL\s+3\b",
            netlist=write("hierarchy.v", hierarchy))
     families = [(f"{cell}_ASAP7_75t_{vt}", f"u_{cell}_{vt}") for cell in
-                ["XOR2xp5", "XNOR2xp5", "AOI21xp33", "AOI321xp33", "OAI21xp33", "OAI333xp33"]
+                ["XOR2xp5", "XNOR2xp5", "AOI21xp33", "AOI321xp33", "OAI21xp33", "OAI333xp33",
+                 "A2O1A1Ixp33", "O2A1O1Ixp33"]
                 for vt in ("R", "L", "SL", "SRAM")]
     near = [(f"{cell}_ASAP7_75t_R", f"u_{cell}") for cell in
-            ["XOR2x1", "XNOR2x2", "AOI21xp5", "OAI31xp67", "A2O1A1Ixp33", "O2A1O1Ixp33", "NAND2xp33"]]
+            ["XOR2x1", "XNOR2x2", "AOI21xp5", "OAI31xp67", "A2O1A1Ixp5", "O2A1O1Ixp5", "NAND2xp33"]]
     near.append(("wrap_XOR2xp5_ASAP7_75t_R", "u_wrapper"))
-    banned("netlist_every_family_and_vt", 1, r"netlist\s+24\s", netlist=write("families.v", netlist(families + near)))
+    banned("netlist_every_family_and_vt", 1, r"netlist\s+32\s", netlist=write("families.v", netlist(families + near)))
     deep = (netlist([("XNOR2xp5_ASAP7_75t_SL", "u_bad")], module="leaf")
             + netlist([("leaf", "u_leaf0"), ("leaf", "u_leaf1")], module="mid")
             + netlist(CLEAN + [("mid", "u_mid0"), ("mid", "u_mid1"), ("mid", "u_mid2")]))

@@ -158,7 +158,7 @@ CASES = [
     ("rules_c_m8",       rules_c_m8,      "M8 OVER capacitance ratio 1.100000, expected 1.00"),
     ("set_rc_old_c_m6",  set_rc_old_c_m6, "set_layer_rc M6 C ratio 1.000000, expected 1.10"),
     ("set_rc_r_m2",      set_rc_r_m2,     "set_layer_rc M2 R ratio 1.100000, expected 1.00"),
-    ("short_list",       short_list,      "does not list exactly the 75 banned cells"),
+    ("short_list",       short_list,      "does not list exactly the 81 banned cells"),
 ]
 
 
