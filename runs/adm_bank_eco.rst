@@ -24,10 +24,12 @@ repair, and the final database with its views.
 1. Patch and equivalence
 ========================
 
-The frozen netlist holds 3,786 banned instances. The table
-``eco/decompose.txt`` swaps 3,188 of them in place and decomposes 598
-into two legal cells each, which adds 598 cells. The counts are given
-in the following table.
+The frozen netlist holds 3,829 banned instances, 43 of them the compound
+cells ``A2O1A1Ixp33`` (11) and ``O2A1O1Ixp33`` (32), which a first run
+left legal and the run of 509363e bans too. The table
+``eco/decompose.txt`` swaps 3,220 of them in place and decomposes 609
+into two legal cells each, which adds 609 cells. The counts of the first
+run (without the compound cells) are given in the following table.
 
 =================  =========  ====================================
 Banned cell        Instances  Replacement
@@ -101,20 +103,25 @@ the name ``adm_bank`` compared the ECO with the frozen rows and failed
 only its record check (cell area 2,711.6 against 2,610.7 um2, setup
 +31.5 against +66.2 ps), both moves of the kit update itself.
 
-The whole run of commit 7593f81 (signoff 1.6d, ``--record``) ends SIGNOFF
-PASS with 29 checks passed, the five items of the frozen check among
-them. Its main figures are listed in the following table.
+The whole run of commit 02e93fb (signoff 1.6d, ``--record``), on the
+ECO layout of 509363e with the compound cells banned, ends SIGNOFF PASS
+with 29 checks passed, the five items of the frozen check among them.
+Its main figures are listed in the following table.
 
 ==========================  ============  ============
 Figure                      Frozen        ECO
 ==========================  ============  ============
-setup, func SS (ps)         +66.2         +31.5
-hold, func FF (ps)          +5.2          +7.6
-setup, shift SS (ns)        +3.271        +3.263
+setup, func SS (ps)         +66.2         +34.7
+hold, func FF (ps)          +5.2          +7.5
+setup, shift SS (ns)        +3.271        +3.262
 IR drop, VSS (%)            0.426         0.426
-cells placed                16,188        16,788
-cell area (um2)             2,610.7       2,711.6
+cells placed                16,188        16,798
+cell area (um2)             2,610.7       2,713.5
 utilization (%)             53.0          53.6
 power, workload (mW)        71.3          71.4
 mutants caught (%)          96.7          96.7
 ==========================  ============  ============
+
+The flow's own reading of that layout was +23.0 ps setup at SS before the
+sign-off run, and ``make eco-banned-adm_bank`` finds no banned master in
+its netlist, DEF or GDS.

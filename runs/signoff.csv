@@ -23,18 +23,18 @@ adm_bank-eco,bench_load_end_ns,19870
 adm_bank-eco,bench_load_start_ns,17112
 adm_bank-eco,bench_response_bits_per_cycle,3040
 adm_bank-eco,bench_scrub_sweep_cycles,3330
-adm_bank-eco,cell_area_um2,2711.59
+adm_bank-eco,cell_area_um2,2713.45
 adm_bank-eco,core_area_um2,16964.8
 adm_bank-eco,die_area_um2,17065.8
 adm_bank-eco,excepted_endpoints,0
 adm_bank-eco,exceptions,2
-adm_bank-eco,hold_slack_ns,0.007561
+adm_bank-eco,hold_slack_ns,0.007479
 adm_bank-eco,period_ns,0.909
-adm_bank-eco,power_mw,71.3663
-adm_bank-eco,setup_slack_ns,0.031483
+adm_bank-eco,power_mw,71.3658
+adm_bank-eco,setup_slack_ns,0.034741
 adm_bank-eco,synth_cells,13642
 adm_bank-eco,timed_endpoints,18997
-adm_bank-eco,wire_length_um,147906
+adm_bank-eco,wire_length_um,148000
 lihir_adm,bench_cycles,22073
 lihir_adm,bench_latency_cycles,7
 lihir_adm,bench_load_end_ns,19870
