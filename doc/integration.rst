@@ -11,11 +11,15 @@ Lihir-ADM integration notes
 ========
 
 Lihir-ADM is delivered as one hard block, ``lihir_adm``, a 2:1 rectangle of
-about 425 by 212.5 um on ASAP7 (the outline is fixed at RTL freeze). It
-contains four placed partitions ``adm_bank`` and 44 SRAM macros, routes
-signals on M1 to M7 and uses M8 and M9 for its power grid. Its ports,
-registers and ordering rules are specified in Lihir-ADM interface, and its
-design in Lihir-ADM specification.
+493.02 by 246.51 um on ASAP7. It contains four placed copies of the
+partition ``adm_bank`` (187.002 by 91.26 um) and 44 SRAM macros, routes
+signals on M1 to M7 and uses M8 and M9 for its power grid. The partitions
+stand in a 2x2 arrangement: ``u_bank0`` north-west and ``u_bank1``
+north-east in R0, ``u_bank2`` south-west and ``u_bank3`` south-east in MX,
+so that each row's pin edge faces its own client strip. The chip places
+only ``lihir_adm``, and the partitions come inside it. Its ports, registers
+and ordering rules are specified in Lihir-ADM interface, and its design in
+Lihir-ADM specification.
 
 2. Pin order
 ============
@@ -41,16 +45,21 @@ scan (``scan_en``, ``scan_in``,     west    middle of the edge                 1
 A client group has 25 inputs (``cN_req_*``) and 784 outputs (``cN_rsp_*``,
 ``cN_slot`` and ``cN_ready``). Its half of the edge runs from the east side
 of the west strip to the die's centre line, or from the centre line to the
-east end of the east partitions, and every bus in it is placed in bit order,
-the lowest bit to the west. The pins of clients 0 and 1 face processors 0
-and 1, and those of clients 2 and 3 face processors 2 and 3. The pins on the
-north and south edges are on M5, and those on the west edge on M4 and M6.
+east end of the east partitions. The pins of clients 0 and 1 face
+processors 0 and 1, and those of clients 2 and 3 face processors 2 and 3.
+The pins on the north and south edges are on M5, and those on the west
+edge on M4 and M6.
 
-The west edge is taken by the four instruction copies except for a gap of
-about 20 um in its middle, between copies 3 and 1, and all 200 west pins sit
-in that gap, beside the register block (estimate until the outline is
-frozen). The exact pin coordinates come from the layout's pin placement
-script and are delivered in the LEF.
+Within its stretch of edge each client's pins stand over the response
+registers that drive them, as placed by the layout, and not in bit order.
+The pin order of each release is therefore the one in its hand-off file
+``NAME_pin_order.csv`` (edge, index along the edge, pin, layer and centre),
+which ``make handoff`` writes from the routed DEF. The ECO keeps every pin
+of the frozen design in place, so both sets share one pin order. A fixed
+bit order for the client buses is still open.
+
+The west pins stand between the instruction copies on the west edge,
+beside the register block.
 
 3. M7 reservation
 =================
@@ -58,7 +67,7 @@ script and are delivered in the LEF.
 Every third M7 track over the whole outline is kept free of the cluster's
 wires, vias and straps for the chip's packet buses. The reserved tracks are
 the first M7 track at the west edge (x = 0.016 um) and every third one from
-it, at x = 0.016 + 0.192 n um, which is 2,214 of the 6,641 M7 tracks over
+it, at x = 0.016 + 0.192 n um, which is 2,568 of the 7,703 M7 tracks over
 the outline. They run north-south over the whole height. Over the cluster
 the chip routes only on these tracks, and leaves every other track of M1 to
 M9 to the cluster.
@@ -90,10 +99,11 @@ Macro                  Count  Each (mW)  Total (mW)
 all macros             44                164
 =====================  =====  =========  ==========
 
-The logic power will be given by the workload run of the testbench. Until
-then about 270 mW for the whole cluster at full rate is an estimate. The
-macro power is concentrated in a band of about 94 by 384 um along the
-middle of the block, about 4 W/mm2.
+The whole cluster takes 327.9 mW in the testbench's full-load workload at
+TT, in the sign-off run of the layout of 7593f81, and its static drop is
+then 1.70% on VDD and 1.61% on VSS from the bump points. The macro power is
+concentrated in a band of about 94 by 384 um along the middle of the
+block, where the partitions' macro rows face each other.
 
 5. Clocks
 =========
@@ -138,27 +148,50 @@ hold ``reg_req`` low while ``rst_reg_n`` is low and may raise it in the first
 ``clk_reg`` cycle after ``rst_reg_n`` rises. ``REG_STATUS`` bit 0 shows whether the core is in
 reset.
 
-7. Hand-off views
+7. Scan
+=======
+
+Scan is full scan with muxed flops, 64 chains of at most 400 flops (bits 0
+to 47 in the partitions, 12 a partition at bits 12b to 12b + 11 for
+``u_bank``\ b; bits 48 to 62 on ``clk_core`` and bit 63 on ``clk_reg`` in
+the top). In shift mode ``scan_en`` is 1, both resets are held high and
+both clocks run at 100 MHz. The chains invert, because the scan flops have
+only an inverted output, so a pattern's bit sense alternates along a chain
+at each scan flop; the chains files of the build list the order.
+
+8. Hand-off views
 =================
 
-The views delivered for the frozen design and for the kit-update ECO are
-listed in the following table. Both sets are built by make from a clean
-checkout, and the ECO set keeps the outline, pins and macros of the frozen
-one.
+``make handoff`` builds the views of the frozen design in
+``build/handoff/frozen`` and those of the kit-update ECO in
+``build/handoff/eco``, each for ``adm_bank`` and ``lihir_adm``, as listed in
+the following table.
 
-===========  ==============================================================
-View         Contents
-===========  ==============================================================
-GDS          layout of ``lihir_adm`` with the partitions and macros merged
-LEF          abstract with the outline, pins, obstructions on M1 to M7 that
-             leave the reserved M7 tracks open, and the M9 supply pins
-Liberty      timing views at the slow corner (SS, 0.63 V, 100 C) and the
-             fast corner, for the functional mode
-Netlist      Verilog netlist of ``lihir_adm`` and ``adm_bank``
-SPEF         parasitics of the top and of the partitions, per corner
-SDC          constraints of the block in the functional and shift modes
-===========  ==============================================================
+=============================  ==============================================================
+File                           Contents
+=============================  ==============================================================
+``NAME.gds``                   layout; the top's holds the partitions' layout merged; the
+                               SRAMs are empty cells that the chip's library fills
+``NAME.lef``                   abstract with the outline, pins and obstructions; the top's
+                               leaves the reserved M7 tracks open and shows M9 supply pins
+``NAME_ss.lib``, ``_tt``,      timing views at SS (0.63 V, 100 C), TT and FF, functional
+``_ff``                        mode, each written in a session of its own corner
+``NAME.v``                     Verilog netlist; the top's holds ``adm_bank`` as a cell
+``NAME_ss.spef``, ``_tt``,     parasitics; the kit has one set of extraction rules, so the
+``_ff``                        three files hold the same extraction
+``NAME_func.sdc``,             constraints of the functional and shift modes, with the
+``NAME_shift.sdc``             mode's case analysis written out
+``NAME_pin_order.csv``         pin order by edge, from the routed DEF
+=============================  ==============================================================
 
-The timing views rest on the SRAM macros' typical views, derated by 10%, so
-their macro arcs are estimates. The pin order of section 2 goes with both
-sets.
+The ECO views differ from the frozen ones as follows. Outline, pins, pin
+order, macro and partition placements and the partition's ports are the
+same, and the ECO's partition LEF equals the frozen one. The netlists hold
+no half-drive XOR or XNOR and no one-third-drive AOI or OAI cell: each was
+swapped for the same function at another drive, or, for the functions that
+exist only at one-third drive, replaced by two legal cells by a written
+table, and the patched netlist was proved equal to the frozen one before
+any repair. Repair then resized cells and added buffers. The ECO's timing
+views and SPEF come from the updated kit, with 10% more wire capacitance
+on M1 to M7. The SRAMs' timing rests on their typical views, derated by
+10%, in both sets, so their macro arcs are estimates.
