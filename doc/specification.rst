@@ -793,6 +793,14 @@ is over its share, the south row is placed unmirrored, which moves its macro
 band to the south edge and its pins to the channel, so the return paths and
 the crossing budget must then be recomputed.
 
+In the client strips the rows' M2-to-M7 via stacks stand at every eighth
+strap pair only, 30.7 um apart per rail, because full stacks block the
+strips' horizontal layers. Each thinned stack keeps its M2-to-M3 via, and an
+M3 wire along each strap column ties those vias to the column's full stacks,
+so that no rail runs 30.7 um from its feed. On the layout of 7593f81 the
+cluster draws 327.9 mW in the full-load workload and drops 1.70% on VDD and
+1.61% on VSS (Closure of the top: static drop and last setup misses).
+
 11. Timing budgets
 ==================
 
