@@ -37,6 +37,9 @@ adm_bank   a7564bf     sign-off             +66.2     0         +5.2 FF    0    
 lihir_adm  f846367     global route, 1b     -296.4    \-        \-         14,618    \-   \-      lihir_adm_outline_crossing.rst
 lihir_adm  f846367     global route, 2      -268.8    \-        \-         10,706    \-   \-      lihir_adm_outline_porosity.rst
 lihir_adm  f846367     global route, 3b     -308.3    \-        \-         0         \-   \-      lihir_adm_outline_aspect.rst
+lihir_adm  7593f81     sign-off, recorded   +6.3      0         +17.1 FF   0         0    44,152  lihir_adm_closure.rst
+adm_bank   7593f81     sign-off, recorded   +66.2     0         +5.2 FF    0         0    16,188  adm_bank_route.rst
+adm_bank   509363e     ECO sign-off         +34.7     0         +7.5 FF    0         0    16,798  adm_bank_eco.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch
