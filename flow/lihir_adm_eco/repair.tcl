@@ -96,6 +96,11 @@ if {[dict size $left]} {
     error "eco: repair brought banned cells back: $left"
 }
 
+# The marks would stay in the database, where the route stage could not
+# connect a resized register's clock pin again
+unset_dont_touch [get_nets $tree_nets]
+unset_dont_touch [get_cells [dict keys $tree_cells]]
+
 run_hook repair
 write_db $out/$stage.odb
 report_design_area
