@@ -268,7 +268,7 @@ check-floorplan-lihir_adm: $(LIHIR_ADM_CHECK_DEF) $(LIHIR_ADM_OUT)/scan_chains.j
 # ---------------------------------------------------------------------
 .PHONY: floorplan-lihir_adm pdn-lihir_adm scan-lihir_adm gpl-lihir_adm place-lihir_adm cts-lihir_adm \
         timing-lihir_adm ir-early-lihir_adm congestion-lihir_adm image-lihir_adm layout-lihir_adm \
-        grt-lihir_adm route-lihir_adm eco-lihir_adm final-lihir_adm gds-lihir_adm final-timing-lihir_adm \
+        grt-lihir_adm route-lihir_adm post-route-lihir_adm final-lihir_adm gds-lihir_adm final-timing-lihir_adm \
         views-lihir_adm routed-lihir_adm final-image-lihir_adm
 
 floorplan-lihir_adm:  $(LIHIR_ADM_OUT)/1_floorplan.odb
@@ -284,7 +284,7 @@ image-lihir_adm:      $(LIHIR_ADM_OUT)/place.png
 final-image-lihir_adm: $(LIHIR_ADM_OUT)/final.png
 grt-lihir_adm:        $(LIHIR_ADM_OUT)/7_grt.odb
 route-lihir_adm:      $(LIHIR_ADM_OUT)/8_route.odb
-eco-lihir_adm:        $(LIHIR_ADM_OUT)/9_eco.odb
+post-route-lihir_adm: $(LIHIR_ADM_OUT)/9_eco.odb
 final-lihir_adm:      $(LIHIR_ADM_OUT)/final.odb
 gds-lihir_adm:        $(LIHIR_ADM_OUT)/final.gds
 final-timing-lihir_adm: $(LIHIR_ADM_FINAL_TIMING)
