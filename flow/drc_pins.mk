@@ -42,3 +42,11 @@ check-drc-pins-lihir_adm: scripts/drc_nested_pins.py
 check-drc-pins-selftest: scripts/drc_nested_pins.py tests/cases/drc_nested_pins_bad.py
 	@$(PYTHON) tests/cases/drc_nested_pins_bad.py --markers $(DRC_PINS_MARKERS) \
 	  --rule $(firstword $(DRC_PINS_RULES)) --out $(DRC_PINS_OUT)/selftest -- $(DRC_PINS_LAYOUT)
+
+# The same check on the ECO's sign-off run, whose partitions are the
+# partition ECO's layout
+.PHONY: check-drc-pins-lihir_adm-eco
+check-drc-pins-lihir_adm-eco:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-drc-pins-lihir_adm \
+	  DRC_PINS_RUN=$(BUILD)/signoff/lihir_adm_eco DRC_PINS_OUT=$(BUILD)/drc_pins_eco \
+	  DRC_PINS_BANK_DEF=$(BUILD)/adm_bank_eco/final.def DRC_PINS_BANK_LEF=$(BUILD)/adm_bank_eco/views/adm_bank.lef
