@@ -54,6 +54,14 @@ vt-share-adm_bank: $(CELL_CHECK_SCRIPTS)
 vt-share-lihir_adm: $(CELL_CHECK_SCRIPTS)
 	@$(vt_share) --level lihir_adm --netlist $(LIHIR_ADM_FINAL_NETLIST)
 
+# The same share on the final netlists of the kit-update ECO
+.PHONY: vt-share-eco-adm_bank vt-share-eco-lihir_adm
+vt-share-eco-adm_bank: $(CELL_CHECK_SCRIPTS)
+	@$(vt_share) --level adm_bank --netlist $(ADM_BANK_ECO_OUT)/final.v
+
+vt-share-eco-lihir_adm: $(CELL_CHECK_SCRIPTS)
+	@$(vt_share) --level lihir_adm --netlist $(LIHIR_ADM_ECO_OUT)/final.v
+
 # ---------------------------------------------------------------------
 # Selftest
 # ---------------------------------------------------------------------

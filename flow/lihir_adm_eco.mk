@@ -56,13 +56,16 @@ LIHIR_ADM_ECO_COMMON := $(LIHIR_ADM_ECO_SETUP) flow/eco/lib.tcl $(wildcard flow/
                         $(wildcard tools/hooks/eco_lihir_adm_*.tcl) $(LIHIR_ADM_ECO_MANIFEST) \
                         $(LIHIR_ADM_ECO_BANK_LEF)
 
-LIHIR_ADM_ECO_STAGES := 1_patch 2_place 3_repair 3_route 4_repair 4_route final
+# The routed repair of the tune stage is the layout tool's own command
+LIHIR_ADM_ECO_TUNE := tools/eco_lihir_adm_tune.tcl
+
+LIHIR_ADM_ECO_STAGES := 1_patch 2_place 3_repair 3_route 4_repair 4_route 5_tune 6_tune final
 
 LIHIR_ADM_ECO_SUMMED := $(filter-out $(LIHIR_ADM_ECO_MANIFEST) $(LIHIR_ADM_ECO_BANK_LEF),$(LIHIR_ADM_ECO_COMMON)) \
-                        $(ECO_TABLE) $(LIHIR_ADM_ECO_SDC) $(wildcard flow/eco/*.tcl) \
+                        $(ECO_TABLE) $(LIHIR_ADM_ECO_SDC) $(wildcard flow/eco/*.tcl) $(LIHIR_ADM_ECO_TUNE) \
                         $(wildcard $(LIHIR_ADM_ECO_SCRIPTS)/*.tcl) \
                         $(foreach stage,$(LIHIR_ADM_ECO_STAGES),$(LIHIR_ADM_ECO_OUT)/$(stage).odb) \
-                        $(foreach stage,2_place 3_route 4_route final,$(LIHIR_ADM_ECO_OUT)/$(stage).spef) \
+                        $(foreach stage,2_place 3_route 4_route 5_tune 6_tune final,$(LIHIR_ADM_ECO_OUT)/$(stage).spef) \
                         $(LIHIR_ADM_ECO_OUT)/1_patch.v $(LIHIR_ADM_ECO_OUT)/final.def
 
 LIHIR_ADM_ECO_FROZEN_FILES := $(LIHIR_ADM_ECO_START) $(LIHIR_ADM_ECO_FROZEN)
@@ -148,9 +151,29 @@ endef
 $(eval $(call lihir_adm_eco_repair_rule,2_place,3_repair,3_route))
 $(eval $(call lihir_adm_eco_repair_rule,3_route,4_repair,4_route))
 
-$(LIHIR_ADM_ECO_OUT)/final.odb: $(call lihir_adm_eco_inputs,$(LIHIR_ADM_ECO_OUT)/4_route.odb flow/eco/final.tcl \
+# Two rounds of the routed repair: the first takes the bank returns
+# from -45 ps to a few ps, and its last route left one late net longer
+# than its repair had timed it; the second starts from that routed and
+# extracted result
+define lihir_adm_eco_tune_rule
+$(LIHIR_ADM_ECO_OUT)/$(2).odb: $(call lihir_adm_eco_inputs,$(LIHIR_ADM_ECO_OUT)/$(1).odb \
+                                 $(LIHIR_ADM_ECO_OUT)/$(1).spef $(LIHIR_ADM_ECO_SDC) \
+                                 $(filter-out %_tt.lib,$(LIHIR_ADM_ECO_BANK_LIBS)) \
+                                 $(LIHIR_ADM_ECO_SCRIPTS)/tune.tcl $(LIHIR_ADM_ECO_TUNE))
+	$$(call run_lihir_adm_eco,$(LIHIR_ADM_ECO_SCRIPTS)/tune.tcl,$(2),TUNE_FROM=$(1) TUNE_STAGE=$(2) \
+	  TUNE_SCRIPT=$(LIHIR_ADM_ECO_TUNE))
+	@grep -h ^timing $(LIHIR_ADM_ECO_OUT)/reports/$(2)_before.txt $(LIHIR_ADM_ECO_OUT)/reports/$(2).txt
+	@cat $(LIHIR_ADM_ECO_OUT)/reports/$(2)_violations.txt
+
+$(LIHIR_ADM_ECO_OUT)/$(2).spef: $(LIHIR_ADM_ECO_OUT)/$(2).odb
+endef
+
+$(eval $(call lihir_adm_eco_tune_rule,4_route,5_tune))
+$(eval $(call lihir_adm_eco_tune_rule,5_tune,6_tune))
+
+$(LIHIR_ADM_ECO_OUT)/final.odb: $(call lihir_adm_eco_inputs,$(LIHIR_ADM_ECO_OUT)/6_tune.odb flow/eco/final.tcl \
                                   $(LIHIR_ADM_ECO_SCRIPTS)/final.tcl)
-	$(call run_lihir_adm_eco,$(LIHIR_ADM_ECO_SCRIPTS)/final.tcl,final)
+	$(call run_lihir_adm_eco,$(LIHIR_ADM_ECO_SCRIPTS)/final.tcl,final,FINAL_FROM=6_tune)
 	@cat $(LIHIR_ADM_ECO_OUT)/reports/final_figures.txt
 
 $(LIHIR_ADM_ECO_OUT)/final.def $(LIHIR_ADM_ECO_OUT)/final.v $(LIHIR_ADM_ECO_OUT)/final.spef: $(LIHIR_ADM_ECO_OUT)/final.odb
@@ -215,12 +238,13 @@ $(LIHIR_ADM_ECO_VIEWS)/lihir_adm.lef: $(LIHIR_ADM_ECO_VIEWS)/lihir_adm_ss.lib
 # Aliases
 # ---------------------------------------------------------------------
 .PHONY: eco-lihir_adm eco-patch-lihir_adm eco-place-lihir_adm eco-repair-lihir_adm eco-route-lihir_adm \
-        eco-final-lihir_adm eco-gds-lihir_adm eco-timing-lihir_adm eco-views-lihir_adm
+        eco-tune-lihir_adm eco-final-lihir_adm eco-gds-lihir_adm eco-timing-lihir_adm eco-views-lihir_adm
 
 eco-patch-lihir_adm:  $(LIHIR_ADM_ECO_OUT)/1_patch.odb
 eco-place-lihir_adm:  $(LIHIR_ADM_ECO_OUT)/2_place.odb
 eco-repair-lihir_adm: $(LIHIR_ADM_ECO_OUT)/4_repair.odb
 eco-route-lihir_adm:  $(LIHIR_ADM_ECO_OUT)/4_route.odb
+eco-tune-lihir_adm:   $(LIHIR_ADM_ECO_OUT)/6_tune.odb
 eco-final-lihir_adm:  $(LIHIR_ADM_ECO_OUT)/final.odb
 eco-gds-lihir_adm:    $(LIHIR_ADM_ECO_OUT)/final.gds
 eco-timing-lihir_adm: $(LIHIR_ADM_ECO_TIMING)

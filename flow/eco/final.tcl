@@ -4,7 +4,13 @@
 
 source $::env(ECO_SETUP)
 
-read_stage $out/4_route.odb
+# The last routed stage; a level with a stage of its own after the
+# second route names it
+if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
+    read_stage $out/$::env(FINAL_FROM).odb
+} else {
+    read_stage $out/4_route.odb
+}
 
 set left [count_banned $banned_masters]
 if {[dict size $left]} {
