@@ -92,7 +92,11 @@ def main():
         return 1
 
     layout.cleanup()
-    layout.write(args.out)
+    # No dates in the library and structure headers, so that the same
+    # layout streams to the same bytes and content sums stay valid
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream: {args.out} with {copied} cell layouts, {len(emptied)} black boxes ({' '.join(emptied)})")
     return 0
 
