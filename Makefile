@@ -48,6 +48,11 @@ include model/model.mk
 SIGNOFF     ?= signoff
 CI_OUT      := $(BUILD)/signoff
 
+# Options of the four whole sign-off runs of make signoff; the release
+# run gives --release, so that each configuration is judged with the
+# release bars
+SIGNOFF_FLAGS ?=
+
 .PHONY: ci ci-function ci-layout ci-early ci-docs ci-checks
 
 ci: ci-docs ci-function ci-layout ci-early ci-checks
@@ -95,17 +100,17 @@ signoff:
 # checks (floorplan rules among them) is a step of its own, so that a
 # listed miss there does not stop the level's sign-off
 signoff-adm_bank: routed-adm_bank
-	$(SIGNOFF) run signoff/adm_bank.toml --out $(CI_OUT)/adm_bank
+	$(SIGNOFF) run signoff/adm_bank.toml $(SIGNOFF_FLAGS) --out $(CI_OUT)/adm_bank
 
 signoff-lihir_adm: routed-lihir_adm
-	$(SIGNOFF) run signoff/lihir_adm.toml --out $(CI_OUT)/lihir_adm
+	$(SIGNOFF) run signoff/lihir_adm.toml $(SIGNOFF_FLAGS) --out $(CI_OUT)/lihir_adm
 
 # The ECO of each level, on the frozen level's signed-off layout
 signoff-adm_bank-eco: eco-adm_bank
-	$(SIGNOFF) run signoff/adm_bank_eco.toml --out $(CI_OUT)/adm_bank_eco
+	$(SIGNOFF) run signoff/adm_bank_eco.toml $(SIGNOFF_FLAGS) --out $(CI_OUT)/adm_bank_eco
 
 signoff-lihir_adm-eco: eco-lihir_adm
-	$(SIGNOFF) run signoff/lihir_adm_eco.toml --out $(CI_OUT)/lihir_adm_eco
+	$(SIGNOFF) run signoff/lihir_adm_eco.toml $(SIGNOFF_FLAGS) --out $(CI_OUT)/lihir_adm_eco
 
 # ---------------------------------------------------------------------
 # Hand-off views of the frozen design and the ECO
