@@ -191,7 +191,10 @@ no half-drive XOR or XNOR and no one-third-drive AOI or OAI cell: each was
 swapped for the same function at another drive, or, for the functions that
 exist only at one-third drive, replaced by two legal cells by a written
 table, and the patched netlist was proved equal to the frozen one before
-any repair. Repair then resized cells and added buffers. The ECO's timing
+any repair. Repair then resized cells and added buffers; at the top, two
+last stages repaired on the routed and extracted database, so the top's
+ECO netlist holds new repeaters on the partitions' response returns
+(47,899 cells against 44,152 frozen). The ECO's timing
 views and SPEF come from the updated kit, with 10% more wire capacitance
 on M1 to M7. The SRAMs' timing rests on their typical views, derated by
 10%, in both sets, so their macro arcs are estimates.

@@ -40,6 +40,8 @@ lihir_adm  f846367     global route, 3b     -308.3    \-        \-         0    
 lihir_adm  7593f81     sign-off, recorded   +6.3      0         +17.1 FF   0         0    44,152  lihir_adm_closure.rst
 adm_bank   7593f81     sign-off, recorded   +66.2     0         +5.2 FF    0         0    16,188  adm_bank_route.rst
 adm_bank   509363e     ECO sign-off         +34.7     0         +7.5 FF    0         0    16,798  adm_bank_eco.rst
+lihir_adm  2f2cb23     ECO sign-off         -39.2     -458.8    +17.2 FF   0         0    47,696  lihir_adm_eco.rst
+lihir_adm  a442278     ECO sign-off, rec.   +5.8      0         +15.5 FF   0         0    47,899  lihir_adm_eco.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch

@@ -8,19 +8,23 @@ Kit-update ECO of the top level
 ===============================
 
 The ECO starts from the frozen routed top in ``build/lihir_adm`` (its
-layout of commit 7593f81, final database written at 22:40), the kit copy
-of ``scripts/kit_update.py`` with the ban on A2O1A1Ixp33 and O2A1O1Ixp33
-included, and the partition ECO's layout and views in
-``build/adm_bank_eco``. Its figures come from one run of the stages of
-``flow/lihir_adm_eco.mk`` (``make eco-final-lihir_adm``, then
-``eco-gds-lihir_adm``, ``eco-timing-lihir_adm``, ``eco-views-lihir_adm``
-and ``eco-banned-lihir_adm``) and one whole sign-off run of
-``signoff/lihir_adm_eco.toml`` on the layout that run made.
+layout of commit 7593f81), the kit copy of ``scripts/kit_update.py`` with
+the ban on A2O1A1Ixp33 and O2A1O1Ixp33 included, and the partition ECO's
+layout and views in ``build/adm_bank_eco``. Two layouts were made and
+signed off. The first came from the stages as committed at 2f2cb23 and
+its whole sign-off run (recorded at f8060eb) ended SIGNOFF FAIL on setup
+and slew (sections 3 and 6). The second adds two stages of routed repair
+(section 4, commits 37c77e6 and a442278); its figures come from one run
+of ``make eco-lihir_adm`` at a442278, in which only the new stages and
+those after them ran (the earlier stages were up to date by content),
+and from one whole sign-off run of ``signoff/lihir_adm_eco.toml`` on that
+layout with ``--record``.
 
 The stages are those of the partition ECO, with the top's own repair,
-route and final scripts: patch, equivalence, placement and route of the
-patch, two rounds of repair and route, and the final database with its
-views. The layout stages run on 8 threads.
+route, tune and final scripts: patch, equivalence, placement and route
+of the patch, two rounds of repair and route, two rounds of routed
+repair, and the final database with its views. The layout stages run on
+8 threads.
 
 1. Patch and equivalence
 ========================
@@ -103,15 +107,19 @@ patched and routed, before repair               -69.1      +6,883.7    +15.2    
 first repair, estimated (two-corner)            -19.5      \-          +10.2      \-
 first repair, routed (two-corner)               -80.3      \-          +4.8       \-
 second repair, estimated (two-corner)           -23.6      \-          +17.6      \-
-final layout                                    -44.9      +6,877.5    +17.6      +17.6
-sign-off of the ECO                             -39.2      +6,942.0    +17.2      +17.2
+first layout (2f2cb23)                          -44.9      +6,877.5    +17.6      +17.6
+sign-off of the first layout                    -39.2      +6,942.0    +17.2      +17.2
+first tune stage (two-corner)                   -3.4       \-          +15.8      \-
+second tune stage (two-corner)                  +7.0       \-          +15.8      \-
+final layout (a442278)                          +8.9       +6,874.7    +15.8      +15.8
+sign-off of the final layout                    +5.8       +6,944.9    +15.5      +15.5
 ==============================================  =========  ==========  =========  =========
 
 The worst paths run from the partitions' ``rsp_data`` pins across the
 crossbar to the client response registers (``u_bank3/rsp_data[247]`` to
 ``u_response0.g_data[3].held[55]``, -44.9 ps), through chains of small
 buffers that slew repair placed on the long wires. Repair stops on them
-with ``RSZ-9933 ... further steps gained less than they cost``. Each
+with a note that further steps gained less than they cost. Each
 round of routing takes back part of what repair gained, because the
 incremental global route puts the rerouted crossbar nets on other
 layers: the first repair's -19.5 ps read -80.3 ps once routed, with 57
@@ -124,7 +132,53 @@ ends at -44.9 ps routed. Hold repair added 3,357 hold cells (2,863 and
 494), since the swapped cells are faster than the xp33 cells they
 replace; FF hold ends at +17.6 ps.
 
-4. Layout
+4. Routed repair
+================
+
+Two probes on the first layout showed where the time went. Swapping every
+cell on the paths within 15 ps of failing to SLVT, the clock tree held,
+gained 3 ps (-44.9 to -41.6 ps in a scratch session), since most of those
+cells were SLVT already; with the tree's cells swapped too the setup
+figure moved by skew, not by logic, and hold fell from +17.6 to +8.8 ps,
+so that was not pursued. The layout tool's report of failing paths then
+showed the cause: the 26 failing registers' paths ran 1.8 to 2.9 times
+the distance between their ends (653 um of wire for 339 um between
+``u_bank3/rsp_data`` and ``u_response0``), at 807 to 1,343 ps/mm against
+about 340 ps/mm for well-buffered wire on M4 to M7. The repeater chains
+that slew repair had put on the broadcast returns zigzag between the
+four clients' strips, and repair on estimated wires could not see it.
+
+The stage ``flow/lihir_adm_eco/tune.tcl`` therefore repairs on the
+routed database: it reads the last route's extraction at SS and FF, holds
+the clock tree as the repair stages do, takes out fill, and runs the
+layout tool's routed repair (``tools/eco_lihir_adm_tune.tcl``: setup
+margin 10 ps, hold margin 5 ps, area priced against period as the top's
+free area allows), which repairs on the extracted wires, routes and
+extracts each round again, moves new repeaters to where the old chains
+went round, and takes back a round that did not gain. The stage then
+fills, routes in detail (0 violations at both stages), extracts and
+reports. It runs twice (``5_tune`` from ``4_route``, ``6_tune`` from
+``5_tune``).
+
+The first stage kept four rounds and took the worst setup at SS from
+-44.6 ps to -3.0 ps by its own count (one end left), with 68 repeaters
+placed on the detoured chains; its full extraction after fill and route
+read -3.4 ps on ``u_bank2/rsp_data[197]`` to
+``u_response0.g_data[3].held[5]``, where one wire of the path (from
+``load_slew50868`` to ``load_slew3408``) carried 88.7 ps at a 267 ps
+slew. The second stage's round gained too little and was taken back; its
+fill and last route left that path with the same cells at +57.8 ps, and
+the layout at +8.9 ps (flow timing, SS func). Two other settings of the
+first stage were tried in scratch sessions from the same ``4_route``
+and not kept: a 20 ps setup margin (-13.3 ps after the stage) and the
+same with the tool's exact extraction in the rounds (-27.2 ps; two
+rounds taken back after the route moved the worst end to -96 ps).
+
+The final layout holds 47,899 cells (47,696 before the tune stages,
+44,152 frozen) and 219,220 instances with fill and taps. Its SLVT share
+is 31.19% (``make vt-share-eco-lihir_adm``), against 35%.
+
+5. Layout
 =========
 
 ``scripts/banned_cells.py`` finds no banned master in the ECO's netlist,
@@ -137,8 +191,11 @@ it, reaches 186 of the 960, because it stops at the trunk's HB1xp67 and
 HB2xp67 pads. The final layout holds 47,696 cells against 44,152 in the
 frozen one. The SLVT share is 30.79% (``scripts/vt_share.py``).
 
-5. Sign-off
+6. Sign-off
 ===========
+
+6.1 First layout
+----------------
 
 The whole run (signoff 1.6d, 38 minutes) ends ``SIGNOFF
 FAIL lihir_adm-eco (not signed off): 26 passed; failed: drc, slack,
@@ -171,9 +228,51 @@ two pins, with 528 and 410 ps). Setup at SS func and these slews are
 the ECO's open items. The drc, goals and record items are those of the
 frozen top or of bookkeeping.
 
-6. Not run
-==========
+6.2 Final layout
+----------------
+
+The whole run on the layout of a442278 (signoff 1.6d, with ``--record``,
+about 37 minutes) ends ``SIGNOFF OPEN lihir_adm-eco (not signed off): 28
+passed; open: drc, goals; not applicable: antenna, rebuilt, faults,
+record``. The record's 20 figures were written to ``runs/signoff.csv``
+beside the frozen rows. The main figures are listed in the following
+table.
+
+================================  =========================================================
+Check                             Report line
+================================  =========================================================
+slack                             setup/func/SS +0.005838 ns, ``u_bank0/rsp_data[259]`` to
+                                  ``u_response2.g_data[4].held[3]``; hold/func/FF and
+                                  hold/shift/FF +0.015493 ns; setup/shift/SS +6.9449 ns;
+                                  output setup +0.097323 ns (SS), output hold +0.059948 ns
+                                  (FF)
+electrical                        slew 0 pins over 0.32 ns at every corner and mode, worst
+                                  ``rebuffer31590/A`` 0.3106 ns (SS); load 0 pins over
+clocks                            port skew clk_core 39.83 ps SS (at most 45.45); clock slew
+                                  34.69 ps TT (at most 60)
+ir                                VDD 1.7033%, VSS 1.607% (at most 2.5%)
+frozen                            ports, pins, pin order, outline and clock tree: 0 changes
+equiv, lvs, routing               pass (5,574 registers, 3,169 outputs and 1,324 macro
+                                  inputs proved equal; 0 opens, 0 shorts, 0 violations)
+bench, gatesim, coverage,         pass, with the frozen top's figures (3,040 bits a cycle, 7
+mutants                           cycles, scrub sweep 3,330 cycles; 99.66% lines, 99.59%
+                                  branches; 29 of 30 and 20 of 20 mutants)
+levels                            ``adm_bank`` passes on the partition ECO's own whole run
+drc (open)                        M4.W.3, 1,184 markers, the nested-SRAM rule of the row
+                                  ``lihir_adm-eco:drc``; ``make check-drc-pins-lihir_adm-eco``
+                                  matches all 1,184
+goals (open)                      die_area_um2 121,530 against at most 86,805, the row
+                                  ``lihir_adm-eco:goals:die_area_um2``
+================================  =========================================================
 
 Flat timing of the ECO across both levels (``make
-flat-timing-eco-lihir_adm``) was not run. The timing views were written
-(SS, TT and FF, and the LEF) and not compared against the layout.
+flat-timing-eco-lihir_adm``, both netlists with their ECO extractions on
+the updated kit) passes in both modes: func SS setup +10.1 ps, FF hold
++11.2 ps; shift SS setup +6,882.5 ps, FF hold +11.2 ps. The banned-cell
+check finds no banned master in the final netlist, DEF or GDS (``make
+eco-banned-lihir_adm``: 219,228 netlist and DEF instances, 2,413,775
+placements in the flattened GDS).
+
+The GDS of this run was streamed before commit c92a326, which takes the
+dates out of the stream's headers; a stream of the same layout now
+differs from it in those dates alone.

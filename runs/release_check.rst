@@ -1,14 +1,17 @@
 ..
    =====================================================================
-   release_check.rst  Release-bar runs of the sign-off configurations
+   release_check.rst  Clean-checkout and release-bar runs
    =====================================================================
 
-==================
-Release-bar runs
-==================
+================================
+Clean-checkout and release runs
+================================
+
+1. Release-bar runs before this record
+======================================
 
 ``signoff run CONFIG --release`` judges a configuration with the release
-bars, under which nothing may be open. The runs made so far are listed in
+bars, under which nothing may be open. The first such run is listed in
 the following table.
 
 =========================  ==========  =========================================
@@ -19,8 +22,44 @@ Configuration              Commit      Verdict
                                        applicable)
 =========================  ==========  =========================================
 
-The release runs of ``adm_bank_eco``, ``lihir_adm`` and ``lihir_adm_eco``
-and the comparison of a clean-checkout ``make signoff`` with the README
-have not been made. ``lihir_adm`` has two open items (die area and the
-nested-SRAM DRC row), so its release run cannot pass, and the top's ECO
-has no sign-off run yet.
+2. Clean checkout of the frozen design at 482a294
+=================================================
+
+A clone of commit 482a294 with an empty build folder and an empty home
+folder ran, one step at a time, ``make layout-adm_bank``,
+``layout-lihir_adm``, ``signoff-adm_bank`` and ``signoff-lihir_adm``
+(normal bars). The results are listed in the following table.
+
+=====================  ============  ===============================================
+Step                   Exit, time    Result
+=====================  ============  ===============================================
+layout-adm_bank        0, 88 s       partition routed to GDS; ``final.def`` and the
+                                     SS view equal those of the working build to
+                                     the byte
+layout-lihir_adm       2, 138 s      the top's floorplan check fails its pin-order
+                                     rule (8 rules: 205 to 227 of 512 rsp_data
+                                     pins and 90 to 125 of 248 rsp_instr pins out
+                                     of index order), the listed miss
+                                     ``floorplan_pins_lihir_adm``
+signoff-adm_bank       0, 473 s      SIGNOFF PASS; record check: every one of the
+                                     18 recorded figures equal to
+                                     ``runs/signoff.csv``
+signoff-lihir_adm      0             SIGNOFF OPEN (drc and goals, the pending
+                                     rows); record check: every one of the 20
+                                     recorded figures equal to ``runs/signoff.csv``
+=====================  ============  ===============================================
+
+The first try of this run, at f8060eb, stopped before the top's sign-off:
+``signoff-lihir_adm`` then needed ``layout-lihir_adm``, whose floorplan
+check fails on the listed pin-order miss. Commit 482a294 makes each
+sign-off target need its routed build alone. The lock check is not
+applicable in a clone outside the project's folder.
+
+3. Release run of every configuration
+=====================================
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, which builds every level of both forms and judges each of the
+four configurations with the release bars. It has not ended at the
+commit of this record; its verdicts and the comparison of its figures
+with the README are not yet recorded.
