@@ -28,7 +28,9 @@ Configuration              Commit      Verdict
 A clone of commit 482a294 with an empty build folder and an empty home
 folder ran, one step at a time, ``make layout-adm_bank``,
 ``layout-lihir_adm``, ``signoff-adm_bank`` and ``signoff-lihir_adm``
-(normal bars). The results are listed in the following table.
+(normal bars). The script that ran the steps was stopped while the top's
+sign-off ran, so that step's exit code and time were not logged; its
+report was read. The results are listed in the following table.
 
 =====================  ============  ===============================================
 Step                   Exit, time    Result
@@ -44,7 +46,7 @@ layout-lihir_adm       2, 138 s      the top's floorplan check fails its pin-ord
 signoff-adm_bank       0, 473 s      SIGNOFF PASS; record check: every one of the
                                      18 recorded figures equal to
                                      ``runs/signoff.csv``
-signoff-lihir_adm      0             SIGNOFF OPEN (drc and goals, the pending
+signoff-lihir_adm      not logged    SIGNOFF OPEN (drc and goals, the pending
                                      rows); record check: every one of the 20
                                      recorded figures equal to ``runs/signoff.csv``
 =====================  ============  ===============================================
