@@ -260,3 +260,17 @@ eco-banned-lihir_adm: eco-final-lihir_adm eco-gds-lihir_adm
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) banned-cells-lihir_adm \
 	  LIHIR_ADM_FINAL_NETLIST=$(LIHIR_ADM_ECO_OUT)/final.v LIHIR_ADM_FINAL_DEF=$(LIHIR_ADM_ECO_OUT)/final.def \
 	  LIHIR_ADM_FINAL_GDS=$(LIHIR_ADM_ECO_OUT)/final.gds
+
+# ---------------------------------------------------------------------
+# Picture of the ECO's routed top, as the frozen top's is drawn, 1000
+# pixels wide so that the record can hold it
+# ---------------------------------------------------------------------
+.PHONY: eco-image-lihir_adm
+eco-image-lihir_adm: $(LIHIR_ADM_ECO_OUT)/final.png
+
+$(LIHIR_ADM_ECO_OUT)/final.png: $(call lihir_adm_eco_sum,$(LIHIR_ADM_ECO_OUT)/final.def) $(LIHIR_ADM_SCRIPTS)/image.tcl
+	@mkdir -p $(LIHIR_ADM_ECO_OUT)/logs
+	@PLATFORM=$(PLATFORM) LIHIR_ADM_BANK_LEF=$(LIHIR_ADM_ECO_BANK_LEF) IMAGE_DEF=$(LIHIR_ADM_ECO_OUT)/final.def IMAGE_WIDTH=1000 \
+	  IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(LIHIR_ADM_SCRIPTS)/image.tcl \
+	  > $(LIHIR_ADM_ECO_OUT)/logs/final_image.log 2>&1 || { tail -n 20 $(LIHIR_ADM_ECO_OUT)/logs/final_image.log; exit 1; }
+	@echo "eco: lihir_adm picture $@"

@@ -191,6 +191,15 @@ it, reaches 186 of the 960, because it stops at the trunk's HB1xp67 and
 HB2xp67 pads. The final layout holds 47,696 cells against 44,152 in the
 frozen one. The SLVT share is 30.79% (``scripts/vt_share.py``).
 
+The routed ECO top is pictured below (``images/lihir_adm_eco_routed.png``,
+written by ``make eco-image-lihir_adm`` from the final DEF of a442278,
+supply wiring left out). It shows the frozen top's arrangement; the
+changes of the ECO are single cells and their wires, too small to see at
+this scale.
+
+.. image:: images/lihir_adm_eco_routed.png
+   :width: 600
+
 6. Sign-off
 ===========
 
