@@ -84,7 +84,8 @@ ci-early: place-adm_bank synth-lihir_adm
 # every open item; the target fails at the end if any step failed.
 SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm signoff-adm_bank signoff-lihir_adm flat-timing-lihir_adm checks \
                  kit-update-check signoff-adm_bank-eco eco-banned-adm_bank vt-share-eco-adm_bank signoff-lihir_adm-eco \
-                 eco-banned-lihir_adm vt-share-eco-lihir_adm flat-timing-eco-lihir_adm
+                 eco-banned-lihir_adm vt-share-eco-lihir_adm flat-timing-eco-lihir_adm check-reserved-tracks-lihir_adm \
+                 check-reserved-tracks-eco-lihir_adm check-reserved-tracks-selftest
 
 .PHONY: signoff signoff-adm_bank signoff-lihir_adm signoff-adm_bank-eco signoff-lihir_adm-eco
 

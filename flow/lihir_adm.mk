@@ -296,6 +296,41 @@ routed-lihir_adm: final-lihir_adm gds-lihir_adm final-timing-lihir_adm views-lih
 layout-lihir_adm: place-lihir_adm timing-lihir_adm image-lihir_adm check-floorplan-lihir_adm cts-lihir_adm
 
 # ---------------------------------------------------------------------
+# M7 reservation on the routed layouts
+# ---------------------------------------------------------------------
+# The floorplan check's reserved-track rule on a routed DEF, frozen or
+# ECO: no signal wire on a reserved M7 track. The other rules of that
+# check are judged on the placement (check-floorplan-lihir_adm); here
+# only the reserved_tracks line counts, and a check that can not run
+# leaves no PASS line and fails.
+RESERVED_OUT := $(BUILD)/checks/reserved_tracks
+
+define reserved_tracks_check
+	@mkdir -p $(RESERVED_OUT)
+	@$(PYTHON) scripts/check_floorplan.py --def $(1) --rules $(LIHIR_ADM_RULES) \
+	  --chains $(BUILD)/lihir_adm/scan_chains.json > $(RESERVED_OUT)/$(2).log 2>&1 || true
+	@grep -h "reserved_tracks\|^ERROR" $(RESERVED_OUT)/$(2).log
+	@grep -q "^PASS  reserved_tracks" $(RESERVED_OUT)/$(2).log
+endef
+
+.PHONY: check-reserved-tracks-lihir_adm check-reserved-tracks-eco-lihir_adm check-reserved-tracks-selftest
+check-reserved-tracks-lihir_adm:
+	$(call reserved_tracks_check,$(LIHIR_ADM_OUT)/final.def,frozen)
+
+check-reserved-tracks-eco-lihir_adm:
+	$(call reserved_tracks_check,$(BUILD)/lihir_adm_eco/final.def,eco)
+
+# A copy of the frozen routed DEF with one M7 wire moved onto a reserved
+# track must fail the rule
+check-reserved-tracks-selftest: tests/cases/reserved_tracks_bad.py
+	@mkdir -p $(RESERVED_OUT)
+	@$(PYTHON) tests/cases/reserved_tracks_bad.py --def $(LIHIR_ADM_OUT)/final.def --out $(RESERVED_OUT)/bad.def
+	@$(PYTHON) scripts/check_floorplan.py --def $(RESERVED_OUT)/bad.def --rules $(LIHIR_ADM_RULES) \
+	  --chains $(BUILD)/lihir_adm/scan_chains.json > $(RESERVED_OUT)/bad.log 2>&1 || true
+	@grep -h "reserved_tracks" $(RESERVED_OUT)/bad.log
+	@grep -q "^FAIL  reserved_tracks" $(RESERVED_OUT)/bad.log && echo "selftest: the moved M7 wire fails reserved_tracks as expected"
+
+# ---------------------------------------------------------------------
 # Flat timing with the partitions' own netlists and parasitics
 # ---------------------------------------------------------------------
 # Sign-off times the top by the partition's Liberty alone. This check

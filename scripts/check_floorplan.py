@@ -57,9 +57,10 @@ prints N/A.
                    (default ^(INV|CKINV)) at most; each chain in one clock
                    domain (traced from CLK back to a port) and not ending
                    on a synchronizer's first stage
-  reserved_tracks  {"layer", "every", "phase"}: no wire of a signal net on
-                   the tracks of that layer whose index modulo every is
-                   phase (the top's M7 reservation)
+  reserved_tracks  {"layer", "axis", "every", "phase"}: no wire of a signal
+                   net on the tracks of that layer and axis (X: lines at
+                   fixed x, which carry vertical wires) whose index modulo
+                   every is phase (the top's M7 reservation)
 """
 
 import argparse
@@ -600,13 +601,18 @@ def check_reserved_tracks(layout, rules, report):
         report.result("N/A", "reserved_tracks", "no rule")
         return
     scale = 1000.0
+    if rule.get("axis") not in ("X", "Y"):
+        raise InputError("reserved_tracks needs an axis, X or Y")
+    # Only the tracks of the reserved axis count; the DEF also lists the
+    # layer's tracks of the other axis, whose positions say nothing of the
+    # reservation
     reserved = set()
     for axis, start, count, step, layer in layout["tracks"]:
-        if layer == rule["layer"]:
+        if layer == rule["layer"] and axis == rule["axis"]:
             for i in range(rule["phase"], count, rule["every"]):
                 reserved.add((axis, round((start + i * step) * scale)))
     if not reserved:
-        raise InputError(f"DEF has no {rule['layer']} tracks")
+        raise InputError(f"DEF has no {rule['layer']} {rule['axis']} tracks")
     hits = 0
     segments = 0
     for net in layout["nets"].values():
