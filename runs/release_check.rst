@@ -62,6 +62,93 @@ applicable in a clone outside the project's folder.
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout, which builds every level of both forms and judges each of the
-four configurations with the release bars. It has not ended at the
-commit of this record; its verdicts and the comparison of its figures
-with the README are not yet recorded.
+four configurations with the release bars. A clone of commit 34fec6b with
+an empty build folder and an empty home folder first built every layout
+(``make routed-adm_bank``, ``routed-lihir_adm``, ``eco-adm_bank``,
+``eco-lihir_adm``: 125 s, 992 s, 187 s and 2,750 s). The clone was then
+brought to commit 7cbe0c8, whose changes from 34fec6b are in documents
+and records, the ECO picture's make rule and the tools notes, and ran
+``make signoff SIGNOFF_FLAGS=--release`` (5,933 s, exit 2) and ``make
+handoff`` (32 s, exit 0). The sign-off runs held a lock, so no other
+whole run was made on the machine meanwhile.
+
+3.1 Layouts
+-----------
+
+The clean build reproduced the working build's databases to the byte:
+the frozen top's ``final.odb`` and the ECO top's ``2_place``, ``3_repair``,
+``4_route``, ``5_tune``, ``6_tune`` and ``final`` databases have the same
+MD5 sums as those of the layouts whose figures the README gives.
+
+3.2 Verdicts
+------------
+
+The steps of ``make signoff`` and their results are listed in the
+following table.
+
+=================================  ===============================================================
+Step                               Result
+=================================  ===============================================================
+layout-adm_bank                    pass
+layout-lihir_adm                   fails on the floorplan check's pin-order rule, the listed miss
+                                   ``floorplan_pins_lihir_adm``
+signoff-adm_bank (--release)       SIGNOFF PASS adm_bank: 28 passed; not applicable: lock, frozen,
+                                   antenna, rebuilt, levels, faults
+signoff-lihir_adm (--release)      SIGNOFF FAIL lihir_adm: 27 passed; failed: drc, goals; not
+                                   applicable: lock, frozen, antenna, rebuilt, faults
+flat-timing-lihir_adm              PASS (func SS +16.5 ps, FF hold +9.3 ps; shift SS +6,969.8 ps)
+checks                             pass (scan flush, reset checks at RTL and netlist, SLVT 0.44%
+                                   and 32.98%, selftests)
+kit-update-check                   pass
+signoff-adm_bank-eco (--release)   SIGNOFF PASS adm_bank-eco: 29 passed; not applicable: lock,
+                                   antenna, rebuilt, levels, faults
+eco-banned-adm_bank                PASS, no banned master in netlist, DEF or GDS
+vt-share-eco-adm_bank              PASS, 0.44%
+signoff-lihir_adm-eco (--release)  SIGNOFF FAIL lihir_adm-eco: 28 passed; failed: drc, goals; not
+                                   applicable: lock, antenna, rebuilt, faults
+eco-banned-lihir_adm               PASS, no banned master in netlist, DEF or GDS
+vt-share-eco-lihir_adm             PASS, 31.19%
+flat-timing-eco-lihir_adm          PASS (func SS +10.1 ps, FF hold +11.2 ps; shift SS +6,882.5 ps)
+=================================  ===============================================================
+
+The target ended ``make signoff: failed: layout-lihir_adm
+signoff-lihir_adm signoff-lihir_adm-eco``. The two top runs fail on
+exactly the items that the normal runs leave open under the rows
+``lihir_adm:drc``, ``lihir_adm:goals:die_area_um2``, ``lihir_adm-eco:drc``
+and ``lihir_adm-eco:goals:die_area_um2``, since the release bars accept no
+open row. The lock check is not applicable in a clone outside the
+project's folder.
+
+3.3 Comparison with the README
+------------------------------
+
+Each run's record check compared its main figures with
+``runs/signoff.csv`` and passed: 18 figures each for the partition and
+its ECO and 20 each for the two tops, all equal to the recorded values.
+The README's table was compared figure by figure with the four reports
+and the make steps: every figure that the run measures was equal, except
+one. The partition's shift setup at SS was given as +3,271 ps frozen and
++3,262 ps ECO, figures of an older run (the record of e6b2423); the
+release run measured +3,802.6 ps and +3,804.0 ps, as did the working
+runs of 7593f81 and 509363e, and the README now gives these. Figures
+that the run does not measure (scan chain lengths, channels) come from
+the layout steps, which made the same databases.
+
+3.4 Checks added after the release run
+--------------------------------------
+
+The reserved-track check on the routed tops (``make
+check-reserved-tracks-lihir_adm``, ``-eco-lihir_adm`` and its selftest,
+commit 285cb64) was added after this run. On the same layouts it finds 0
+of 69,914 frozen and 0 of 87,648 ECO M7 wires on a reserved track, and it
+fails on a copy with one wire moved onto one. Before, the floorplan
+check's rule had run only on placements, which have no wires; on a
+routed DEF it also took the layer's Y tracks as reserved.
+
+4. Release 1.0
+==============
+
+Release 1.0 needs every configuration to pass with the release bars.
+``adm_bank`` and ``adm_bank-eco`` do; ``lihir_adm`` and ``lihir_adm-eco``
+fail on the die-area goal and the nested-SRAM DRC rule, so the design is
+not called release 1.0.
