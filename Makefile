@@ -31,11 +31,14 @@ include flow/adm_bank_eco.mk
 include flow/lihir_adm_eco.mk
 
 # ---------------------------------------------------------------------
-# Own checks: scan flush, four-state reset, banned cells and SLVT share
+# Own checks: scan flush, four-state reset, clock-gate edges, banned
+# cells, SLVT share and the macros that the ECO keeps
 # ---------------------------------------------------------------------
 include flow/checks.mk
+include flow/gate_edge.mk
 include flow/cellchecks.mk
 include flow/drc_pins.mk
+include flow/macros_kept.mk
 
 # ---------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -63,7 +66,7 @@ ci-docs:
 
 ci-checks: place-adm_bank
 	$(MAKE) xcheck-lihir_adm xcheck-adm_bank xcheck-selftest scan-flush-adm_bank scan-flush-selftest \
-	  cell-checks-selftest
+	  cell-checks-selftest gate-edge-check-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/adm_bank.toml --only lock,design,bench --out $(CI_OUT)/ci_adm_bank
@@ -82,10 +85,11 @@ ci-early: place-adm_bank synth-lihir_adm
 # ---------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run lists
 # every open item; the target fails at the end if any step failed.
-SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm signoff-adm_bank signoff-lihir_adm flat-timing-lihir_adm checks \
-                 kit-update-check signoff-adm_bank-eco eco-banned-adm_bank vt-share-eco-adm_bank signoff-lihir_adm-eco \
-                 eco-banned-lihir_adm vt-share-eco-lihir_adm flat-timing-eco-lihir_adm check-reserved-tracks-lihir_adm \
-                 check-reserved-tracks-eco-lihir_adm check-reserved-tracks-selftest
+SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm signoff-adm_bank signoff-lihir_adm \
+                 flat-timing-lihir_adm checks kit-update-check signoff-adm_bank-eco check-macros-kept-adm_bank \
+                 check-macros-kept-selftest eco-banned-adm_bank vt-share-eco-adm_bank signoff-lihir_adm-eco \
+                 check-macros-kept-lihir_adm eco-banned-lihir_adm vt-share-eco-lihir_adm flat-timing-eco-lihir_adm \
+                 check-reserved-tracks-lihir_adm check-reserved-tracks-eco-lihir_adm check-reserved-tracks-selftest
 
 .PHONY: signoff signoff-adm_bank signoff-lihir_adm signoff-adm_bank-eco signoff-lihir_adm-eco
 

@@ -83,12 +83,34 @@ the falling edge looked the same to them. Scratch copies of the RTL with
 the clock inverted at a response register's clock gate fail this check in
 every run, and so does a register port whose outputs lag by 1 ns.
 
+The same rule is applied to every clock gate by an own check outside the
+sign-off bench (``make gate-edge-check``). A checker
+(``tests/cases/gate_edge_check.sv``) is bound to each ICG cell of the kit and
+fails the run when a gated clock rises in any time step other than that of
+a rising ``clk_core`` edge. The target builds the top bench with the
+checker and runs its staging and workload runs, which reach all 68 gates
+of the top and all 240 of the partitions in RTL. A run that reaches no gate
+fails. Scratch copies of the RTL with the clock inverted at every
+``clock_gate``, or at the staging word gates alone, fail the staging run on
+the checker's message (``make gate-edge-check-selftest``). The check does
+not cover netlists, because the sign-off gate-level runs inline every cell
+and leave nothing to bind to. It cannot see a gate whose enable never rises
+in a run or a gated clock stuck high or low.
+
+The checker cannot stay in the sign-off bench, because the sign-off
+command's design check counts each ``bind`` as a place where the bench
+reaches inside the design. A trial run of the sign-off mutant check with
+the checker in the bench caught 30 of 30 mutants at the top, but that bench
+failed the design check. The sign-off draw therefore still counts the
+staging word mutant of section 3 as a survivor.
+
 Two weaknesses are known. The bench checks that an access raised in the
 first cycle after register reset is acknowledged within its timeout, not the
 edge at which the port takes it. A staging word's clock gate with its clock
-inverted is not seen (a mutant of the sign-off draw survives): the word
-takes its value half a cycle early and is read only after its commit. The
-bench also fails when the simulator starts every register from X or from
+inverted is not seen by the sign-off bench (a mutant of the sign-off draw
+survives), because the word takes its value half a cycle early and is read
+only after its commit. The gate edge check above fails on it. The bench also
+fails when the simulator starts every register from X or from
 random values (it stops at a bank's staging drain), which is not yet
 explained.
 
