@@ -85,7 +85,7 @@ ci-early: place-adm_bank synth-lihir_adm
 # ---------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run lists
 # every open item; the target fails at the end if any step failed.
-SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm signoff-adm_bank signoff-lihir_adm \
+SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm check-pin-file-selftest signoff-adm_bank signoff-lihir_adm \
                  flat-timing-lihir_adm checks kit-update-check signoff-adm_bank-eco check-macros-kept-adm_bank \
                  check-macros-kept-selftest eco-banned-adm_bank vt-share-eco-adm_bank signoff-lihir_adm-eco \
                  check-macros-kept-lihir_adm eco-banned-lihir_adm vt-share-eco-lihir_adm flat-timing-eco-lihir_adm \

@@ -598,6 +598,23 @@ channels       10 to 12 wide      between the columns and between the rows, for 
                                   clock buffers only (limit 12 um)
 =============  =================  =================================================================
 
+Every top-level pin is fixed by the committed pin file
+``constraints/lihir_adm_pins.csv`` (port, layer, edge, rectangle and
+status), which the floorplan reads and the floorplan check holds the layout
+to. Each client's 809 pins are on M5 along its half of the north or south
+edge, over its partition column, and each response pin stands over the
+response register that drives it, as placed in the routed layout of
+commit 7593f81 that the file was taken from. Bit order was the first plan,
+but the response registers of a client spread over both columns of its
+row, so in bit order the median distance along the edge from a response
+pin to its register was 83.0 um against 17.9 um in the file's order
+(Lihir-ADM integration notes, section 2). While the cells are placed, the
+client pins stand in bit order over their partition's return pins as
+placement anchors and return to the file afterwards, because the file's
+order, where a client's stretch of edge is full of pins, pulled the
+registers into it and overflowed global route (Pin file of the top, section 2).
+The west pins stand between the instruction copies.
+
 8.2 Partition floorplan
 -----------------------
 

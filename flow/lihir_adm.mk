@@ -13,7 +13,8 @@ LIHIR_ADM_NORTH    ?= R0
 LIHIR_ADM_CHANNEL_ROWS ?= 37
 LIHIR_ADM_VCHANNEL ?= 10.0
 LIHIR_ADM_SELECTS  ?= strips
-LIHIR_ADM_PINS_FOLLOW ?= 1
+LIHIR_ADM_PIN_FILE ?= constraints/lihir_adm_pins.csv
+LIHIR_ADM_PIN_ANCHORS ?= 1
 LIHIR_ADM_STRIP_ROWS ?= 100
 LIHIR_ADM_REPEATERS ?= 0
 LIHIR_ADM_RETURN_ROWS ?= 20
@@ -39,7 +40,8 @@ LIHIR_ADM_ENV = LIHIR_ADM_OUT=$(LIHIR_ADM_OUT) LIHIR_ADM_NETLIST=$(LIHIR_ADM_NET
                 LIHIR_ADM_TRUNK_NDR=$(LIHIR_ADM_TRUNK_NDR) LIHIR_ADM_ROUTE_ADJUST=$(LIHIR_ADM_ROUTE_ADJUST) \
                 LIHIR_ADM_NORTH=$(LIHIR_ADM_NORTH) LIHIR_ADM_CHANNEL_ROWS=$(LIHIR_ADM_CHANNEL_ROWS) \
                 LIHIR_ADM_VCHANNEL=$(LIHIR_ADM_VCHANNEL) LIHIR_ADM_SELECTS=$(LIHIR_ADM_SELECTS) \
-                LIHIR_ADM_PINS_FOLLOW=$(LIHIR_ADM_PINS_FOLLOW) THREADS=$(LIHIR_ADM_THREADS)
+                LIHIR_ADM_PIN_FILE=$(LIHIR_ADM_PIN_FILE) LIHIR_ADM_PIN_ANCHORS=$(LIHIR_ADM_PIN_ANCHORS) \
+                THREADS=$(LIHIR_ADM_THREADS)
 
 # ---------------------------------------------------------------------
 # Content sums
@@ -58,7 +60,7 @@ endef
 LIHIR_ADM_COMMON := $(LIHIR_ADM_SCRIPTS)/setup.tcl $(wildcard flow/lib/*.tcl) \
                     $(wildcard tools/hooks/lihir_adm_*.tcl) $(LIHIR_ADM_OUT)/settings
 
-LIHIR_ADM_SUMMED := $(LIHIR_ADM_NETLIST) $(LIHIR_ADM_SDC) $(LIHIR_ADM_BANK_LEF) $(LIHIR_ADM_BANK_LIB) \
+LIHIR_ADM_SUMMED := $(LIHIR_ADM_NETLIST) $(LIHIR_ADM_SDC) $(LIHIR_ADM_BANK_LEF) $(LIHIR_ADM_BANK_LIB) $(LIHIR_ADM_PIN_FILE) \
                     $(LIHIR_ADM_COMMON) $(wildcard $(LIHIR_ADM_SCRIPTS)/*.tcl) \
                     $(foreach stage,1_floorplan 2_pdn 3_scan 4_gpl 5_place 6_cts 7_grt 8_route 9_eco final,$(LIHIR_ADM_OUT)/$(stage).odb) \
                     $(LIHIR_ADM_OUT)/5_place.def $(LIHIR_ADM_OUT)/6_cts.v $(LIHIR_ADM_OUT)/final.def
@@ -73,7 +75,7 @@ LIHIR_ADM_SETTINGS = south $(LIHIR_ADM_SOUTH) strip_rows $(LIHIR_ADM_STRIP_ROWS)
                      repeaters $(LIHIR_ADM_REPEATERS) return_rows $(LIHIR_ADM_RETURN_ROWS) pin_gap_rows $(LIHIR_ADM_PIN_GAP_ROWS) \
                      trunk_ndr $(LIHIR_ADM_TRUNK_NDR) route_adjust $(LIHIR_ADM_ROUTE_ADJUST) \
                      north $(LIHIR_ADM_NORTH) channel_rows $(LIHIR_ADM_CHANNEL_ROWS) vchannel $(LIHIR_ADM_VCHANNEL) \
-                     selects $(LIHIR_ADM_SELECTS) pins_follow $(LIHIR_ADM_PINS_FOLLOW)
+                     selects $(LIHIR_ADM_SELECTS) pin_anchors $(LIHIR_ADM_PIN_ANCHORS)
 
 $(LIHIR_ADM_OUT)/settings: lihir_adm-always
 	@mkdir -p $(LIHIR_ADM_OUT)
@@ -100,7 +102,7 @@ lihir_adm-always:
 # Stages
 # ---------------------------------------------------------------------
 $(LIHIR_ADM_OUT)/1_floorplan.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_NETLIST) $(LIHIR_ADM_BANK_LEF) \
-                                    $(LIHIR_ADM_BANK_LIB) $(LIHIR_ADM_SCRIPTS)/floorplan.tcl)
+                                    $(LIHIR_ADM_BANK_LIB) $(LIHIR_ADM_PIN_FILE) $(LIHIR_ADM_SCRIPTS)/floorplan.tcl)
 	$(call run_lihir_adm,floorplan,1_floorplan)
 
 $(LIHIR_ADM_OUT)/2_pdn.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/1_floorplan.odb \
@@ -262,6 +264,36 @@ LIHIR_ADM_CHECK_DEF ?= $(LIHIR_ADM_OUT)/5_place.def
 check-floorplan-lihir_adm: $(LIHIR_ADM_CHECK_DEF) $(LIHIR_ADM_OUT)/scan_chains.json
 	@$(PYTHON) scripts/check_floorplan.py --def $(LIHIR_ADM_CHECK_DEF) --rules $(LIHIR_ADM_RULES) \
 	  --chains $(LIHIR_ADM_OUT)/scan_chains.json
+
+# ---------------------------------------------------------------------
+# Pin file
+# ---------------------------------------------------------------------
+# The committed pin file is written once from a routed layout and then
+# read by the floorplan. Writing it again is a deliberate step, since
+# chip integration holds the same file.
+LIHIR_ADM_PIN_SOURCE ?= the routed layout $(LIHIR_ADM_OUT)/final.def
+
+.PHONY: pin-file-lihir_adm check-pin-file-selftest
+pin-file-lihir_adm:
+	@test -f $(LIHIR_ADM_OUT)/final.def || { echo "pins: $(LIHIR_ADM_OUT)/final.def is missing"; exit 1; }
+	@$(PYTHON) scripts/pin_file.py --def $(LIHIR_ADM_OUT)/final.def --source "$(LIHIR_ADM_PIN_SOURCE)" \
+	  --out $(LIHIR_ADM_PIN_FILE)
+
+# A copy of the placed DEF with one pin moved by one track must fail the
+# pin-file rule, and the placed DEF itself must pass it
+PIN_FILE_OUT := $(BUILD)/checks/pin_file
+
+check-pin-file-selftest: tests/cases/pin_file_bad.py
+	@mkdir -p $(PIN_FILE_OUT)
+	@test -f $(LIHIR_ADM_CHECK_DEF) || { echo "selftest: $(LIHIR_ADM_CHECK_DEF) is missing"; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py --def $(LIHIR_ADM_CHECK_DEF) --rules $(LIHIR_ADM_RULES) \
+	  > $(PIN_FILE_OUT)/base.log 2>&1 || true
+	@grep -q "^PASS  pins:file" $(PIN_FILE_OUT)/base.log || { echo "selftest: $(LIHIR_ADM_CHECK_DEF) does not pass pins:file"; exit 1; }
+	@$(PYTHON) tests/cases/pin_file_bad.py --def $(LIHIR_ADM_CHECK_DEF) --pin 'c1_rsp_data[200]' --out $(PIN_FILE_OUT)/bad.def
+	@$(PYTHON) scripts/check_floorplan.py --def $(PIN_FILE_OUT)/bad.def --rules $(LIHIR_ADM_RULES) \
+	  > $(PIN_FILE_OUT)/bad.log 2>&1 || true
+	@grep -h "pins:file" $(PIN_FILE_OUT)/bad.log
+	@grep -q "^FAIL  pins:file" $(PIN_FILE_OUT)/bad.log && echo "selftest: the moved pin fails pins:file as expected"
 
 # ---------------------------------------------------------------------
 # Aliases

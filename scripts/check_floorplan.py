@@ -31,12 +31,17 @@ prints N/A.
                    "max_um"}: gap along axis (x or y) between the instances
                    that match the two patterns
   pins             {"edges": [N, S, E, W], "max_inset_um", "layers",
-                    "ordered": [{"pattern"}],
+                    "file", "ordered": [{"pattern"}],
                     "over_macro": [{"pattern", "divisor", "macro",
                                     "tolerance_um"}],
                     "near_middle": {"pattern", "max_offset_um"}}:
-                   every signal pin on an allowed edge and layer; pins of
-                   an ordered pattern rise in index along the edge; the
+                   every signal pin on an allowed edge and layer; with a
+                   pin file (relative to --root; rows of port, layer,
+                   edge, rectangle in um and DEF status), every signal pin
+                   has exactly the file's layer, edge, rectangle and
+                   status, and the file
+                   lists no other pin; pins of an ordered pattern rise in
+                   index along the edge; the
                    pins whose index divided by divisor is k lie, on
                    average, over the instance that the macro pattern gives
                    for k ("{k}" in it), within the tolerance; middle pins
@@ -166,10 +171,10 @@ def read_def(path):
         use = re.search(r"\+\s+USE\s+(\w+)", item)
         direction = re.search(r"\+\s+DIRECTION\s+(\w+)", item)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
-        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
         shapes = []
         if place:
-            px, py = int(place.group(1)), int(place.group(2))
+            px, py = int(place.group(2)), int(place.group(3))
             for layer, x0, y0, x1, y1 in layers:
                 shapes.append((layer, (px + int(x0)) / scale, (py + int(y0)) / scale,
                                (px + int(x1)) / scale, (py + int(y1)) / scale))
@@ -179,6 +184,7 @@ def read_def(path):
             "direction": direction.group(1) if direction else "INPUT",
             "shapes": shapes,
             "placed": bool(place),
+            "status": place.group(1) if place else None,
         }
 
     for item in statements(section(text, "NETS")):
@@ -388,7 +394,52 @@ def bit_index(pattern, name):
     return int(match.group(1)) if match and match.groups() else (0 if match else None)
 
 
-def check_pins(layout, cells, rules, report):
+def read_pin_file(path):
+    rows = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"pin file {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 8 or fields[0] in rows:
+            raise InputError(f"pin file {path}, line {number}: cannot read '{line}' or the port is listed twice")
+        try:
+            box = tuple(float(value) for value in fields[3:7])
+        except ValueError:
+            raise InputError(f"pin file {path}, line {number}: cannot read '{line}'")
+        rows[fields[0]] = (fields[1], fields[2], box, fields[7])
+    if not rows:
+        raise InputError(f"pin file {path} lists no pin")
+    return rows
+
+
+def check_pin_file(layout, signal, path, report):
+    rows = read_pin_file(path)
+    moved, extra = [], []
+    for name, pin in sorted(signal.items()):
+        if name not in rows:
+            extra.append(name)
+            continue
+        layer, edge, box, status = rows[name]
+        shape_ok = len(pin["shapes"]) == 1 and pin["shapes"][0][0] == layer and \
+            all(abs(a - b) < 0.0005 for a, b in zip(pin["shapes"][0][1:], box))
+        if shape_ok:
+            _, x, y = pin_center(pin)
+            shape_ok = pin_edge(layout, x, y)[0] == edge and pin["status"] == status
+        if not shape_ok:
+            moved.append(name)
+    missing = sorted(set(rows) - set(signal))
+    faults = [f"{kind} {names[:3]}" for kind, names in (("off their row", moved), ("not in the file", extra),
+                                                         ("missing", missing)) if names]
+    report.check(not faults, "pins:file", f"{len(signal)} pins against {len(rows)} rows of {path}: "
+                 f"{len(moved)} off their row, {len(extra)} not in the file, {len(missing)} missing"
+                 + ("; " + "; ".join(faults) if faults else ""))
+
+
+def check_pins(layout, cells, rules, report, root):
     rule = rules.get("pins")
     if not rule:
         report.result("N/A", "pins", "no rule")
@@ -408,6 +459,9 @@ def check_pins(layout, cells, rules, report):
             wrong_layer.append(name)
     report.check(not wrong_edge, "pins:sides", f"{len(wrong_edge)} pins off the {'/'.join(rule['edges'])} edge {wrong_edge[:3]}")
     report.check(not wrong_layer, "pins:layers", f"{len(wrong_layer)} pins off {'/'.join(rule['layers'])} {wrong_layer[:3]}")
+
+    if rule.get("file"):
+        check_pin_file(layout, signal, os.path.join(root, rule["file"]), report)
 
     horizontal = rule["edges"][0] in ("N", "S")
     for order in rule.get("ordered") or []:
@@ -657,7 +711,7 @@ def main():
         check_macros(layout, cells, rules, report)
         check_keepouts(layout, cells, rules, report)
         check_channels(layout, cells, rules, report)
-        check_pins(layout, cells, rules, report)
+        check_pins(layout, cells, rules, report, args.root)
         check_layers(layout, rules, report, args.root)
         check_scan(layout, cells, rules, args.chains and expand(args.chains), report)
         check_reserved_tracks(layout, rules, report)

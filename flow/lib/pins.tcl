@@ -110,3 +110,63 @@ proc bus_bits {name} {
     }
     return $bits
 }
+
+# Pins of a committed pin file, one row a port: name, layer, edge, the
+# pin rectangle in um and the DEF status. Every signal port of the netlist
+# must have a row, and every row a port.
+proc place_pins_from_file {path} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set unit  [$block getDbUnitsPerMicron]
+    set rows [dict create]
+    set in [open $path]
+    while {[gets $in line] >= 0} {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line ","]
+        if {[llength $fields] != 8} {
+            error "pins: $path: cannot read '$line'"
+        }
+        set name [lindex $fields 0]
+        if {[dict exists $rows $name]} {
+            error "pins: $path lists $name twice"
+        }
+        dict set rows $name [lrange $fields 1 end]
+    }
+    close $in
+
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        if {![dict exists $rows $name]} {
+            error "pins: port $name has no row in $path"
+        }
+        lassign [dict get $rows $name] layer_name edge x1 y1 x2 y2 status
+        dict unset rows $name
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "pins: $path gives $name the unknown layer $layer_name"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer \
+            [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}] \
+            [expr {round($x2 * $unit)}] [expr {round($y2 * $unit)}]
+        switch -- $status {
+            FIXED   { $bpin setPlacementStatus FIRM }
+            PLACED  { $bpin setPlacementStatus PLACED }
+            default { error "pins: $path gives $name the unknown status $status" }
+        }
+        incr placed
+    }
+    if {[dict size $rows]} {
+        error "pins: $path lists [dict size $rows] ports the netlist lacks, first [lindex [dict keys $rows] 0]"
+    }
+    return $placed
+}

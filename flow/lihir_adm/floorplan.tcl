@@ -160,89 +160,15 @@ puts "floorplan: $reserved of $track_index M7 tracks reserved"
 # ---------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------
-# Each client's pins lie over its own partition column, on the edge that
-# faces the partition's pins. Every 64-bit word of the response data
-# stands over the same word of that partition's return pins, so a bit
-# runs straight from the partition through its selects and response
-# register to the edge. The instruction word is split into eight groups
-# in the gaps between the data words, and the request, tag, flag and
-# status pins stand over the partition's request pins.
+# Every pin comes from the committed pin file, which chip integration
+# holds as well. Each client pin there stands over its response register
+# in the routed layout the file was taken from (bit order had left port
+# nets of up to 100 um along the strips' horizontal tracks), and the west
+# edge carries the register port, clocks, resets and scan between the
+# instruction copies.
 source $flow_dir/lib/pins.tcl
-
-set half_x   [expr {$die_width / 2}]
-set east_end [expr {$east_x + $bank_width}]
-set client_spans [list \
-    [list top    $west_x $half_x] \
-    [list top    $half_x $east_end] \
-    [list bottom $west_x $half_x] \
-    [list bottom $half_x $east_end]]
-
-proc pin_x {inst pin} {
-    lassign [[$inst findITerm $pin] getAvgXY] found x y
-    if {!$found} {
-        error "floorplan: [$inst getName]/$pin has no shape"
-    }
-    return [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-set client 0
-foreach bank $banks span $client_spans {
-    lassign $span edge low high
-    set prefix c${client}_
-    set groups {}
-    set word_centres {}
-    for {set word 0} {$word < 8} {incr word} {
-        set centre [expr {([pin_x $bank "rsp_data\[[expr {64 * $word}]\]"] + \
-                           [pin_x $bank "rsp_data\[[expr {64 * $word + 63}]\]"]) / 2}]
-        lappend word_centres $centre
-        lappend groups [list $centre [port_bits_range ${prefix}rsp_data [expr {64 * $word}] 64]]
-    }
-    for {set part 0} {$part < 8} {incr part} {
-        if {$part < 7} {
-            set centre [expr {([lindex $word_centres $part] + [lindex $word_centres [expr {$part + 1}]]) / 2}]
-        } else {
-            set centre [expr {[lindex $word_centres 7] + 12.0}]
-        }
-        set width [expr {min(31, 248 - 31 * $part)}]
-        lappend groups [list $centre [port_bits_range ${prefix}rsp_instr [expr {31 * $part}] $width]]
-    }
-    set control [concat [list ${prefix}req_valid] [port_bits ${prefix}req_ptr 10] \
-                        [port_bits ${prefix}req_index 6] [port_bits ${prefix}req_tag 8] \
-                        [list ${prefix}rsp_valid] [port_bits ${prefix}rsp_tag 8] \
-                        [port_bits ${prefix}rsp_err 10] [port_bits ${prefix}slot 4] [list ${prefix}ready]]
-    lappend groups [list [pin_x $bank req_valid] $control]
-
-    set ordered {}
-    foreach group [lsort -real -index 0 $groups] {
-        lappend ordered {*}$group
-    }
-    place_pin_groups $edge $ordered $client_pin_pitch {M5} $low $high
-    incr client
-}
-
-# The west edge takes the register port, clocks, resets and scan in the
-# gaps between the copies.
-set west_pins {}
-foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {[$port getSigType] in {POWER GROUND} || [regexp {^c\d_} $name]} {
-        continue
-    }
-    if {![regexp {^(reg_|scan_|clk_|rst_)} $name]} {
-        error "floorplan: port $name has no edge"
-    }
-    lappend west_pins $name
-}
-set_io_pin_constraint -pin_names $west_pins -region left:*
-
-set excludes {}
-foreach inst $copies {
-    set box [$inst getBBox]
-    set low  [expr {max(0.0, [$box yMin] / double($dbu) - 0.5)}]
-    set high [expr {min($die_height, [$box yMax] / double($dbu) + 0.5)}]
-    lappend excludes -exclude [format "left:%.3f-%.3f" $low $high]
-}
-place_pins -hor_layers {M4 M6} -ver_layers M5 {*}$excludes
+set pin_count [place_pins_from_file $pin_file]
+puts "floorplan: $pin_count pins placed from $pin_file"
 
 # ---------------------------------------------------------------------
 # Save

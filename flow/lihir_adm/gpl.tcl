@@ -168,13 +168,6 @@ if {$pin_gap_rows > 0} {
     puts "place: pin lanes of $pin_gap_rows rows along the partitions' pin edges"
 }
 
-set die      [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set bank_east [$core xMin]
-foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
-    set bank_east [expr {max($bank_east, [[$inst getBBox] xMax])}]
-}
-
 # With the pin edges facing the horizontal channel, all four clients'
 # selects stand in it, between the two rows' pin lanes.
 if {$select_area ne "strips"} {
@@ -219,6 +212,89 @@ foreach {strip cone other} $region_cones {
         }
     }
     puts "place: $count return select cells held to the $strip strip"
+}
+
+# ---------------------------------------------------------------------
+# Placement anchors at the client pins
+# ---------------------------------------------------------------------
+# While the cells are placed, each client's pins stand in bit order over
+# its partition's return pins: every 64-bit data word over the same word
+# of the partition, the instruction word in eight groups between the
+# words, and the request and status pins over the partition's request
+# pins. Placed against the pin file itself, a client's response registers
+# crowd into its stretch of edge, which is full of pins, and global route
+# overflowed by 14,000 to 114,000 tracks in seven placement variants. The
+# pins go back to the file after placement.
+source $flow_dir/lib/pins.tcl
+set anchor_pitch 0.144
+
+proc pin_x {inst pin} {
+    lassign [[$inst findITerm $pin] getAvgXY] found x y
+    if {!$found} {
+        error "place: [$inst getName]/$pin has no shape"
+    }
+    return [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+if {$pin_anchors} {
+    set die      [$block getDieArea]
+    set half_x   [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+    set east_end [expr {[$core xMin] / double($dbu)}]
+    foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
+        set east_end [expr {max($east_end, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+    set west_x [expr {$bank_west / double($dbu)}]
+    set client_spans [list \
+        [list top    $west_x $half_x] \
+        [list top    $half_x $east_end] \
+        [list bottom $west_x $half_x] \
+        [list bottom $half_x $east_end]]
+
+    # The pins of the file are taken off first, so that no anchor finds
+    # its track taken and moves on
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^c\d_} [$bterm getName]]} {
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+        }
+    }
+
+    set client 0
+    foreach bank [macros_by_index $bank_master {u_bank(\d)}] span $client_spans {
+        lassign $span edge low high
+        set prefix c${client}_
+        set groups {}
+        set word_centres {}
+        for {set word 0} {$word < 8} {incr word} {
+            set centre [expr {([pin_x $bank "rsp_data\[[expr {64 * $word}]\]"] + \
+                               [pin_x $bank "rsp_data\[[expr {64 * $word + 63}]\]"]) / 2}]
+            lappend word_centres $centre
+            lappend groups [list $centre [port_bits_range ${prefix}rsp_data [expr {64 * $word}] 64]]
+        }
+        for {set part 0} {$part < 8} {incr part} {
+            if {$part < 7} {
+                set centre [expr {([lindex $word_centres $part] + [lindex $word_centres [expr {$part + 1}]]) / 2}]
+            } else {
+                set centre [expr {[lindex $word_centres 7] + 12.0}]
+            }
+            set width [expr {min(31, 248 - 31 * $part)}]
+            lappend groups [list $centre [port_bits_range ${prefix}rsp_instr [expr {31 * $part}] $width]]
+        }
+        set control [concat [list ${prefix}req_valid] [port_bits ${prefix}req_ptr 10] \
+                            [port_bits ${prefix}req_index 6] [port_bits ${prefix}req_tag 8] \
+                            [list ${prefix}rsp_valid] [port_bits ${prefix}rsp_tag 8] \
+                            [port_bits ${prefix}rsp_err 10] [port_bits ${prefix}slot 4] [list ${prefix}ready]]
+        lappend groups [list [pin_x $bank req_valid] $control]
+
+        set ordered {}
+        foreach group [lsort -real -index 0 $groups] {
+            lappend ordered {*}$group
+        }
+        place_pin_groups $edge $ordered $anchor_pitch {M5} $low $high
+        incr client
+    }
+    puts "place: client pins at their placement anchors"
 }
 
 # ---------------------------------------------------------------------
@@ -270,57 +346,14 @@ if {[tcl::mathfunc::max {*}[lmap chain $chains {llength $chain}]] > $scan_limit}
 
 global_placement -skip_initial_place {*}$place_options
 
+# Every pin goes back to its place in the pin file
+set pin_count [place_pins_from_file $pin_file]
+puts "place: $pin_count pins placed again from $pin_file"
+
 # The regions steer global placement only. Repair buffers join no region,
 # and a region closes its rows to them, so the regions go before repair.
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
-}
-
-# ---------------------------------------------------------------------
-# Client pins over their registers
-# ---------------------------------------------------------------------
-# The floorplan sets each client's pins in bank word order, but the
-# response registers settle up to 100 um from their own pins, and those
-# port nets then run along the die edge on the strips' few horizontal
-# tracks. The pins are placed again over the placed registers, each
-# client kept to its own stretch of edge above its partition column.
-# With pins_follow 0 the floorplan's bit order stands.
-set half_x [expr {$centre_x / double($dbu)}]
-set client_spans [list \
-    0 top    [expr {$bank_west / double($dbu)}] $half_x \
-    1 top    $half_x [expr {$bank_east / double($dbu)}] \
-    2 bottom [expr {$bank_west / double($dbu)}] $half_x \
-    3 bottom $half_x [expr {$bank_east / double($dbu)}]]
-source $flow_dir/lib/pins.tcl
-if {!$pins_follow} {
-    set client_spans {}
-}
-foreach {client edge low high} $client_spans {
-    set groups {}
-    foreach port [$block getBTerms] {
-        if {![string match "c${client}_*" [$port getName]]} {
-            continue
-        }
-        set sum 0.0
-        set count 0
-        foreach iterm [[$port getNet] getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} {
-                set sum [expr {$sum + $x}]
-                incr count
-            }
-        }
-        if {$count == 0} {
-            error "place: port [$port getName] reaches no placed cell"
-        }
-        lappend groups [list [expr {$sum / $count / $dbu}] [list [$port getName]]]
-    }
-    set ordered {}
-    foreach group [lsort -real -index 0 $groups] {
-        lappend ordered {*}$group
-    }
-    place_pin_groups $edge $ordered $client_pin_pitch {M5} $low $high
-    puts "place: [llength $groups] pins of client $client placed over their cells"
 }
 
 estimate_parasitics -placement

@@ -19,6 +19,7 @@ set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set sdc_file $::env(LIHIR_ADM_SDC)
 set bank_lef $::env(LIHIR_ADM_BANK_LEF)
 set bank_lib $::env(LIHIR_ADM_BANK_LIB)
+set pin_file $::env(LIHIR_ADM_PIN_FILE)
 file mkdir $out $out/reports
 
 set_thread_count $::env(THREADS)
@@ -36,7 +37,6 @@ set channel_rows  [expr {[info exists ::env(LIHIR_ADM_CHANNEL_ROWS)] ? $::env(LI
 set channel_min   [expr {[info exists ::env(LIHIR_ADM_VCHANNEL)] ? $::env(LIHIR_ADM_VCHANNEL) : 10.0}]
 set channel_max   12.0
 set macro_halo    1.08
-set client_pin_pitch 0.144
 set south_orient  [expr {[info exists ::env(LIHIR_ADM_SOUTH)] ? $::env(LIHIR_ADM_SOUTH) : "MX"}]
 set north_orient  [expr {[info exists ::env(LIHIR_ADM_NORTH)] ? $::env(LIHIR_ADM_NORTH) : "R0"}]
 
@@ -45,7 +45,6 @@ set north_orient  [expr {[info exists ::env(LIHIR_ADM_NORTH)] ? $::env(LIHIR_ADM
 # partitions' outputs reach, channel_cones the whole cones up to the
 # response registers, their hold selects included
 set select_area   [expr {[info exists ::env(LIHIR_ADM_SELECTS)] ? $::env(LIHIR_ADM_SELECTS) : "strips"}]
-set pins_follow   [expr {[info exists ::env(LIHIR_ADM_PINS_FOLLOW)] ? $::env(LIHIR_ADM_PINS_FOLLOW) : 1}]
 
 set bank_master  adm_bank
 set copy_master  fakeram7_64x256
@@ -65,6 +64,7 @@ set clock_layers  M4-M7
 # ---------------------------------------------------------------------
 set place_density 0.60
 set place_seed    1
+set pin_anchors   [expr {[info exists ::env(LIHIR_ADM_PIN_ANCHORS)] ? $::env(LIHIR_ADM_PIN_ANCHORS) : 1}]
 set pin_gap_rows  [expr {[info exists ::env(LIHIR_ADM_PIN_GAP_ROWS)] ? $::env(LIHIR_ADM_PIN_GAP_ROWS) : 4}]
 set return_rows   [expr {[info exists ::env(LIHIR_ADM_RETURN_ROWS)] ? $::env(LIHIR_ADM_RETURN_ROWS) : 20}]
 set place_repeaters [expr {[info exists ::env(LIHIR_ADM_REPEATERS)] ? $::env(LIHIR_ADM_REPEATERS) : 0}]
