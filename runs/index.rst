@@ -42,6 +42,8 @@ adm_bank   7593f81     sign-off, recorded   +66.2     0         +5.2 FF    0    
 adm_bank   509363e     ECO sign-off         +34.7     0         +7.5 FF    0         0    16,798  adm_bank_eco.rst
 lihir_adm  2f2cb23     ECO sign-off         -39.2     -458.8    +17.2 FF   0         0    47,696  lihir_adm_eco.rst
 lihir_adm  a442278     ECO sign-off, rec.   +5.8      0         +15.5 FF   0         0    47,899  lihir_adm_eco.rst
+lihir_adm  see record  global route, run a  \-        \-        \-         34,387    \-   \-      lihir_adm_pin_file.rst
+lihir_adm  641ec01     routed, GDS          +6.3      0         +17.1 FF   0         0    44,152  lihir_adm_pin_file.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch
@@ -49,5 +51,7 @@ settings (strip height, pin placement, repeaters); only the defaults of
 run c are kept in the flow. "est" marks slack that synthesis estimated
 before placement.
 
-The DRC column counts the router's own violations. The sign-off DRC deck
+The pin-file layout of 641ec01 has the DEF, netlist and SPEF of 7593f81
+to the byte, so its slack and hold are those of the recorded sign-off of
+7593f81. The DRC column counts the router's own violations. The sign-off DRC deck
 found 3,732 markers in three rules on the routed top (lihir_adm_route.rst).

@@ -120,6 +120,14 @@ File               Against the layout of 7593f81
 Sign-off reads the DEF, the netlists and the GDS, whose shapes come from
 the same DEF and the same partition GDS, so the recorded whole run of the
 top on the layout of 7593f81 stands for the rebuilt layout. Because the
-database's bytes differ and the top's ECO starts from it, the release run
-rebuilds the ECO from the new database and signs both forms off again
+database's bytes differ and the top's ECO starts from it, the ECO was
+rebuilt as well, in a clean checkout of 641ec01 with an empty build folder
+(``make eco-lihir_adm``, 2,443 s). Its stages repeated the recorded ECO's
+figures (setup -44.9 ps before the tune stages, -3.4 ps and +7.0 ps after
+them at the flow's own extraction, 47,899 cells), and its ``final.def``,
+``final.v`` and ``final.spef`` have the MD5 sums of the signed-off ECO
+layout of a442278. Its ``final.odb`` and ``final.gds`` differ in bytes for
+the reasons above. The clean checkout also rebuilt the frozen top to the
+same ``final.odb`` and ``final.gds`` bytes as the working build. The
+release run then signed every configuration off again on these layouts
 (Clean-checkout and release runs, section 4).
