@@ -37,8 +37,8 @@ include flow/lihir_adm_eco.mk
 include flow/checks.mk
 include flow/gate_edge.mk
 include flow/cellchecks.mk
-include flow/drc_pins.mk
 include flow/macros_kept.mk
+include flow/lone_via.mk
 
 # ---------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -67,6 +67,7 @@ ci-docs:
 ci-checks: place-adm_bank
 	$(MAKE) xcheck-lihir_adm xcheck-adm_bank xcheck-selftest scan-flush-adm_bank scan-flush-selftest \
 	  cell-checks-selftest gate-edge-check-selftest
+	$(MAKE) check-lone-vias-adm_bank check-lone-vias-selftest LONE_VIA_ADM_BANK_DEF=$(BUILD)/adm_bank/5_place.def
 
 ci-function:
 	$(SIGNOFF) run signoff/adm_bank.toml --only lock,design,bench --out $(CI_OUT)/ci_adm_bank
@@ -85,9 +86,11 @@ ci-early: place-adm_bank synth-lihir_adm
 # ---------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run lists
 # every open item; the target fails at the end if any step failed.
-SIGNOFF_STEPS := layout-adm_bank layout-lihir_adm check-pin-file-selftest signoff-adm_bank signoff-lihir_adm \
+SIGNOFF_STEPS := layout-adm_bank check-lone-vias-adm_bank check-lone-vias-selftest layout-lihir_adm \
+                 check-pin-file-selftest signoff-adm_bank signoff-lihir_adm \
                  flat-timing-lihir_adm checks kit-update-check signoff-adm_bank-eco check-macros-kept-adm_bank \
-                 check-macros-kept-selftest eco-banned-adm_bank vt-share-eco-adm_bank signoff-lihir_adm-eco \
+                 check-macros-kept-selftest check-lone-vias-adm_bank-eco eco-banned-adm_bank vt-share-eco-adm_bank \
+                 signoff-lihir_adm-eco \
                  check-macros-kept-lihir_adm eco-banned-lihir_adm vt-share-eco-lihir_adm flat-timing-eco-lihir_adm \
                  check-reserved-tracks-lihir_adm check-reserved-tracks-eco-lihir_adm check-reserved-tracks-selftest
 
