@@ -791,6 +791,27 @@ top        2.5%   from the bump pad footprints through M9, M8 and M7 to the
                   partitions' M6 straps and the top's own cells
 =========  =====  ============================================================
 
+In the partition the M1 and M2 rails reach the M5 straps (0.216 um wide,
+a VDD and VSS pair every 5.4 um) through via stacks, and the M5 straps
+reach the M6 supply pins. The SRAMs' supplies are M4 stripes 96 nm tall
+across the whole macro, VDD and VSS alternating every 0.384 um; each M5
+strap of a net drops onto each stripe of that net that it crosses, 3,025
+crossings in a partition. The chosen via has two V4 cuts per stripe
+crossing, each 216 by 24 nm (the strap's width, 34 nm apart), and a
+separate M4 pad for each cut, 238 by 24 nm: the cut's height, and 11 nm
+past the cut at both ends along M4, the form of the kit's VIA45. The grid
+generator's own via for this crossing has one 96 nm pad over both cuts,
+an even multiple of the 24 nm M4 width that rule M4.W.3 bars, and is legal
+only where it merges into the SRAM stripe; a level that does not draw the
+pins of the SRAMs nested in the partition judges the pad alone. The grid
+script therefore replaces every M4-to-M5 via that lies on an SRAM supply
+pin of its own net with this split-pad form, which keeps the cuts and
+the M5 shape and is legal on its own (``make check-lone-vias-adm_bank``
+runs the kit's deck on it drawn alone). The partition's static drop is
+0.405% on VDD and 0.426% on VSS, against its share of 0.5%, in the
+sign-off run on the layout of this change (Partition supply vias on the
+SRAM stripes, section 3 in the runs records).
+
 The top's grid is fed at the chip's bump sites, one VDD and one VSS site
 every 50 um in each direction, taken as a checkerboard at 25 um centred on
 the die, which gives about 36 VDD and 32 VSS sites at the planned outline

@@ -44,6 +44,10 @@ lihir_adm  2f2cb23     ECO sign-off         -39.2     -458.8    +17.2 FF   0    
 lihir_adm  a442278     ECO sign-off, rec.   +5.8      0         +15.5 FF   0         0    47,899  lihir_adm_eco.rst
 lihir_adm  see record  global route, run a  \-        \-        \-         34,387    \-   \-      lihir_adm_pin_file.rst
 lihir_adm  641ec01     routed, GDS          +6.3      0         +17.1 FF   0         0    44,152  lihir_adm_pin_file.rst
+adm_bank   6404cb1     sign-off             +66.2     0         +5.2 FF    0         0    16,188  adm_bank_grid_vias.rst
+adm_bank   6404cb1     ECO sign-off         +34.7     0         +7.5 FF    0         0    16,798  adm_bank_grid_vias.rst
+lihir_adm  6404cb1     sign-off             +6.3      0         +17.1 FF   0         0    44,152  adm_bank_grid_vias.rst
+lihir_adm  6404cb1     ECO sign-off         +5.8      0         +15.5 FF   0         0    47,899  adm_bank_grid_vias.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch
@@ -54,4 +58,6 @@ before placement.
 The pin-file layout of 641ec01 has the DEF, netlist and SPEF of 7593f81
 to the byte, so its slack and hold are those of the recorded sign-off of
 7593f81. The DRC column counts the router's own violations. The sign-off DRC deck
-found 3,732 markers in three rules on the routed top (lihir_adm_route.rst).
+found 3,732 markers in three rules on the routed top (lihir_adm_route.rst),
+and 1,236 on the top of 7593f81, all on the partition's supply vias, none
+since 6404cb1 (adm_bank_grid_vias.rst).
