@@ -259,3 +259,120 @@ the same DEF, netlists and SPEF (``adm_bank`` and ``lihir_adm`` at
 7593f81, ``adm_bank-eco`` at 02e93fb on the layout of 509363e,
 ``lihir_adm-eco`` on the layout of a442278), and this run agrees with
 them: each failed item is a row of ``signoff/pending``.
+
+5. Release run of 1.1 at 6b4e24b
+================================
+
+A clone of commit 6404cb1 was made beside the project's locked limits,
+with an empty build folder and an empty home folder. It built every
+layout (``make routed-adm_bank``, ``routed-lihir_adm``, ``eco-adm_bank``,
+``eco-lihir_adm``: 115 s, 1,140 s, 189 s and 3,743 s), was brought to commit 6b4e24b,
+whose changes from 6404cb1 are in documents and run records, and ran
+``make signoff SIGNOFF_FLAGS=--release`` (6,223 s, exit 2) and ``make
+handoff`` (30 s, exit 0). The sign-off runs held a lock, so no other whole
+run was made on the machine meanwhile.
+
+5.1 Layouts
+-----------
+
+The release build equals the working build of 6404cb1, on which the
+normal-bar runs were made, to the byte: the DEF, netlist, SPEF and GDS of
+the partition, its ECO, the frozen top and the top ECO, and the top's and
+the top ECO's ``final.odb``. The partition's DEF differs from 1.0's only
+in its supply vias; its netlist, SPEF and views, and the top's DEF,
+netlists and SPEF in both forms, are those of 1.0.
+
+5.2 Verdicts
+------------
+
+The steps of ``make signoff`` and their results are listed in the
+following table.
+
+=================================  ===============================================================
+Step                               Result
+=================================  ===============================================================
+layout-adm_bank                    pass (floorplan check: 0 rules failed)
+check-lone-vias-adm_bank           PASS, the split-pad via alone has no marker (3,025 placed)
+check-lone-vias-selftest           pass (the generator's 96 nm pad breaks M4.W.3)
+layout-lihir_adm                   pass (floorplan check: 0 rules failed, ``pins:file`` among them)
+check-pin-file-selftest            pass (the pin moved by one track fails ``pins:file``)
+signoff-adm_bank (--release)       SIGNOFF PASS adm_bank: 29 passed; not applicable: frozen,
+                                   antenna, rebuilt, levels, faults
+signoff-lihir_adm (--release)      SIGNOFF FAIL lihir_adm: 29 passed; failed: goals; not
+                                   applicable: frozen, antenna, rebuilt, faults
+flat-timing-lihir_adm              PASS (func SS +16.5 ps, FF hold +9.3 ps; shift SS +6,969.8 ps)
+checks                             pass (scan flush of 12 and 64 chains, reset checks at RTL and
+                                   netlist, clock-gate edge check and its selftest, SLVT 0.44% and
+                                   32.98%, selftests)
+kit-update-check                   pass
+signoff-adm_bank-eco (--release)   SIGNOFF PASS adm_bank-eco: 30 passed; not applicable: antenna,
+                                   rebuilt, levels, faults
+check-macros-kept-adm_bank         PASS, 10 of 10 macros kept
+check-macros-kept-selftest         pass, 31 of 31 cases
+check-lone-vias-adm_bank-eco       PASS, the split-pad via alone has no marker
+eco-banned-adm_bank                PASS, no banned master in netlist, DEF or GDS
+vt-share-eco-adm_bank              PASS, 0.44%
+signoff-lihir_adm-eco (--release)  SIGNOFF FAIL lihir_adm-eco: 30 passed; failed: goals; not
+                                   applicable: antenna, rebuilt, faults
+check-macros-kept-lihir_adm        PASS, 8 of 8 macros kept
+eco-banned-lihir_adm               PASS, no banned master in netlist, DEF or GDS
+vt-share-eco-lihir_adm             PASS, 31.19%
+flat-timing-eco-lihir_adm          PASS (func SS +10.1 ps, FF hold +11.2 ps; shift SS +6,882.5 ps)
+check-reserved-tracks-lihir_adm    PASS, 0 of 69,914 M7 wires on reserved tracks
+check-reserved-tracks-eco-         PASS, 0 of 87,648
+lihir_adm
+check-reserved-tracks-selftest     pass (the moved wire fails)
+=================================  ===============================================================
+
+The target ended ``make signoff: failed: signoff-lihir_adm
+signoff-lihir_adm-eco``. The two top runs fail on exactly the items
+that ``signoff/pending`` lists under ``lihir_adm:goals:die_area_um2`` and
+``lihir_adm-eco:goals:die_area_um2`` (die area 121,534 um2), since the
+release bars accept no open row; their DRC passes with no judged marker.
+The lock check passes in each run, as the clone stands beside the locked
+limits. ``make handoff`` wrote the views of both forms at both levels.
+
+5.3 Comparison with the README
+------------------------------
+
+Each run's record check compared its main figures with
+``runs/signoff.csv`` and passed. Every item and figure of the four
+reports was also compared with the reports of the 1.0 release run: apart
+from folder names and simulation times, they differ only in the top's DRC
+(1,236 and 1,184 M4.W.3 markers in 1.0, none now) and in the lock check,
+which now holds seven locked files (the bench among them) against two. The README's table was compared figure by
+figure with the four reports of this run and the make steps: the slack,
+hold, shift, port budget, skew, slew, drop, utilization, cell, coverage,
+mutant, bench and flat timing figures are equal to those of the normal-bar
+runs on the same layouts and to those of release 1.0, and the top's DRC
+has no judged marker in either form (1,236 and 1,184 in 1.0). The stock
+markers, which the sign-off lists and does not judge, are 14,789,
+15,174, 159,105 and 183,518, as in 1.0. Figures that the run does not
+measure (scan chain lengths, channels) come from the layout steps, whose
+DEFs are those of the normal-bar runs.
+
+5.4 Release verdicts
+--------------------
+
+Release 1.1 is declared with the die-area row of both forms of the top
+as its listed miss. The verdict of each configuration under both bars is
+listed in the following table. Under the normal bars an open item counts
+as open, not failed, and the release bars fail exactly those items.
+
+=================  =====================================  ==========================================
+Configuration      Normal bars                            Release bars (this run)
+=================  =====================================  ==========================================
+``adm_bank``       SIGNOFF PASS, 29 checks                SIGNOFF PASS, 29 checks
+``adm_bank-eco``   SIGNOFF PASS, 30 checks                SIGNOFF PASS, 30 checks
+``lihir_adm``      SIGNOFF OPEN: goals, 29 checks         SIGNOFF FAIL: goals, 29 checks passed
+                   passed
+``lihir_adm-eco``  SIGNOFF OPEN: goals, 30 checks         SIGNOFF FAIL: goals, 30 checks passed
+                   passed
+=================  =====================================  ==========================================
+
+The normal verdicts are those of whole runs on the working build of
+6404cb1, whose layouts this run's build equals to the byte
+(``runs/adm_bank_grid_vias.rst``, section 3; the top ECO's from its second
+run, after the partition ECO's report at the path that its configuration
+names had been made on the new GDS). This run agrees with them: each
+failed item is a row of ``signoff/pending``.
