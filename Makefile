@@ -29,6 +29,7 @@ include flow/lihir_adm.mk
 include flow/kit.mk
 include flow/adm_bank_eco.mk
 include flow/lihir_adm_eco.mk
+include flow/returns.mk
 
 # ---------------------------------------------------------------------
 # Own checks: scan flush, four-state reset, clock-gate edges, banned
@@ -39,6 +40,11 @@ include flow/gate_edge.mk
 include flow/cellchecks.mk
 include flow/macros_kept.mk
 include flow/lone_via.mk
+
+# ---------------------------------------------------------------------
+# Proofs behind the timing exceptions
+# ---------------------------------------------------------------------
+include formal/formal.mk
 
 # ---------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -66,7 +72,8 @@ ci-docs:
 
 ci-checks: place-adm_bank
 	$(MAKE) xcheck-lihir_adm xcheck-adm_bank xcheck-selftest scan-flush-adm_bank scan-flush-selftest \
-	  cell-checks-selftest gate-edge-check-selftest
+	  cell-checks-selftest gate-edge-check-selftest prove-writer-word prove-writer-word-selftest \
+	  check-return-routes-selftest
 	$(MAKE) check-lone-vias-adm_bank check-lone-vias-selftest LONE_VIA_ADM_BANK_DEF=$(BUILD)/adm_bank/5_place.def
 
 ci-function:
@@ -86,13 +93,15 @@ ci-early: place-adm_bank synth-lihir_adm
 # ---------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run lists
 # every open item; the target fails at the end if any step failed.
-SIGNOFF_STEPS := layout-adm_bank check-lone-vias-adm_bank check-lone-vias-selftest layout-lihir_adm \
-                 check-pin-file-selftest signoff-adm_bank signoff-lihir_adm \
+SIGNOFF_STEPS := prove-writer-word layout-adm_bank check-lone-vias-adm_bank check-lone-vias-selftest layout-lihir_adm \
+                 check-pin-file-selftest signoff-adm_bank signoff-lihir_adm check-lone-vias-lihir_adm \
+                 check-lone-vias-selftest-lihir_adm \
                  flat-timing-lihir_adm checks kit-update-check signoff-adm_bank-eco check-macros-kept-adm_bank \
                  check-macros-kept-selftest check-lone-vias-adm_bank-eco eco-banned-adm_bank vt-share-eco-adm_bank \
-                 signoff-lihir_adm-eco \
+                 signoff-lihir_adm-eco check-lone-vias-lihir_adm-eco \
                  check-macros-kept-lihir_adm eco-banned-lihir_adm vt-share-eco-lihir_adm flat-timing-eco-lihir_adm \
-                 check-reserved-tracks-lihir_adm check-reserved-tracks-eco-lihir_adm check-reserved-tracks-selftest
+                 check-reserved-tracks-lihir_adm check-reserved-tracks-eco-lihir_adm check-reserved-tracks-selftest \
+                 return-routes-lihir_adm return-routes-lihir_adm-eco
 
 .PHONY: signoff signoff-adm_bank signoff-lihir_adm signoff-adm_bank-eco signoff-lihir_adm-eco
 

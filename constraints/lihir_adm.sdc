@@ -158,6 +158,29 @@ if {$sdc_mode eq "func"} {
 }
 
 # ---------------------------------------------------------------------
+# Instruction write word to the copies
+# ---------------------------------------------------------------------
+# The write buffer loads a part only while no copy is pending, and a
+# register access writes either a part or INSTR_WRITE, never both, so a
+# copy that takes the word does so two or more edges after the buffer last
+# changed. The proof writer_word_held (make prove-writer-word) shows this
+# for every reachable state. The 248 buffer bits are timed over two core
+# periods to the copies' data pins, with hold on the launch edge; the
+# parity and index bits, which load with INSTR_WRITE, keep one period.
+# Func only: in shift the buffer moves with the chains on every edge.
+if {$sdc_mode eq "func"} {
+    set word_bits [get_cells {u_writer.buffer*}]
+    set copy_data [get_pins {u_imem*.u_sram.u_macro/wd_in[*]}]
+    # A renamed or added buffer flop would leave the proven set unnoticed
+    if {[llength $word_bits] != 248 || [llength $copy_data] != 1024} {
+        error "lihir_adm.sdc: [llength $word_bits] write buffer flops and [llength $copy_data] copy data pins, expected 248 and 1024"
+    }
+    # Two periods for setup, hold on the launch edge (proof writer_word_held)
+    set_multicycle_path 2 -setup -from $word_bits -to $copy_data
+    set_multicycle_path 1 -hold  -from $word_bits -to $copy_data
+}
+
+# ---------------------------------------------------------------------
 # Crossings between clk_core and clk_reg
 # ---------------------------------------------------------------------
 # Every path between the two clocks is a crossing of the register port

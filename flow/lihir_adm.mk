@@ -14,8 +14,16 @@ LIHIR_ADM_CHANNEL_ROWS ?= 37
 LIHIR_ADM_VCHANNEL ?= 10.0
 LIHIR_ADM_SELECTS  ?= strips
 LIHIR_ADM_PIN_FILE ?= constraints/lihir_adm_pins.csv
-LIHIR_ADM_PIN_ANCHORS ?= 1
-LIHIR_ADM_STRIP_ROWS ?= 100
+LIHIR_ADM_PIN_ANCHORS ?= 0
+LIHIR_ADM_PIN_PLAN ?= flow
+LIHIR_ADM_COPY_SIDES ?= both
+LIHIR_ADM_COPY_ROWS ?= channel
+LIHIR_ADM_PLACE_DENSITY ?= 0.50
+LIHIR_ADM_PIN_SPREAD ?= bank
+LIHIR_ADM_MOUTH ?= 0.0
+LIHIR_ADM_PLACE_SEED ?= 1
+LIHIR_ADM_RETURN_REPEATERS ?= 1
+LIHIR_ADM_STRIP_ROWS ?= 90
 LIHIR_ADM_REPEATERS ?= 0
 LIHIR_ADM_RETURN_ROWS ?= 20
 LIHIR_ADM_PIN_GAP_ROWS ?= 4
@@ -41,6 +49,10 @@ LIHIR_ADM_ENV = LIHIR_ADM_OUT=$(LIHIR_ADM_OUT) LIHIR_ADM_NETLIST=$(LIHIR_ADM_NET
                 LIHIR_ADM_NORTH=$(LIHIR_ADM_NORTH) LIHIR_ADM_CHANNEL_ROWS=$(LIHIR_ADM_CHANNEL_ROWS) \
                 LIHIR_ADM_VCHANNEL=$(LIHIR_ADM_VCHANNEL) LIHIR_ADM_SELECTS=$(LIHIR_ADM_SELECTS) \
                 LIHIR_ADM_PIN_FILE=$(LIHIR_ADM_PIN_FILE) LIHIR_ADM_PIN_ANCHORS=$(LIHIR_ADM_PIN_ANCHORS) \
+                LIHIR_ADM_PIN_PLAN=$(LIHIR_ADM_PIN_PLAN) LIHIR_ADM_COPY_SIDES=$(LIHIR_ADM_COPY_SIDES) \
+                LIHIR_ADM_COPY_ROWS=$(LIHIR_ADM_COPY_ROWS) LIHIR_ADM_PLACE_DENSITY=$(LIHIR_ADM_PLACE_DENSITY) \
+                LIHIR_ADM_PIN_SPREAD=$(LIHIR_ADM_PIN_SPREAD) LIHIR_ADM_MOUTH=$(LIHIR_ADM_MOUTH) \
+                LIHIR_ADM_PLACE_SEED=$(LIHIR_ADM_PLACE_SEED) LIHIR_ADM_RETURN_REPEATERS=$(LIHIR_ADM_RETURN_REPEATERS) \
                 THREADS=$(LIHIR_ADM_THREADS)
 
 # ---------------------------------------------------------------------
@@ -57,7 +69,8 @@ $(call lihir_adm_sum,$(1)): $(1) lihir_adm-always
 	@md5sum $(1) | cmp -s - $$@ 2>/dev/null || md5sum $(1) > $$@
 endef
 
-LIHIR_ADM_COMMON := $(LIHIR_ADM_SCRIPTS)/setup.tcl $(wildcard flow/lib/*.tcl) \
+LIHIR_ADM_COMMON := $(LIHIR_ADM_SCRIPTS)/setup.tcl $(LIHIR_ADM_SCRIPTS)/chains.tcl $(LIHIR_ADM_SCRIPTS)/bank_clock.tcl \
+                    $(wildcard flow/lib/*.tcl) \
                     $(wildcard tools/hooks/lihir_adm_*.tcl) $(LIHIR_ADM_OUT)/settings
 
 LIHIR_ADM_SUMMED := $(LIHIR_ADM_NETLIST) $(LIHIR_ADM_SDC) $(LIHIR_ADM_BANK_LEF) $(LIHIR_ADM_BANK_LIB) $(LIHIR_ADM_PIN_FILE) \
@@ -75,7 +88,10 @@ LIHIR_ADM_SETTINGS = south $(LIHIR_ADM_SOUTH) strip_rows $(LIHIR_ADM_STRIP_ROWS)
                      repeaters $(LIHIR_ADM_REPEATERS) return_rows $(LIHIR_ADM_RETURN_ROWS) pin_gap_rows $(LIHIR_ADM_PIN_GAP_ROWS) \
                      trunk_ndr $(LIHIR_ADM_TRUNK_NDR) route_adjust $(LIHIR_ADM_ROUTE_ADJUST) \
                      north $(LIHIR_ADM_NORTH) channel_rows $(LIHIR_ADM_CHANNEL_ROWS) vchannel $(LIHIR_ADM_VCHANNEL) \
-                     selects $(LIHIR_ADM_SELECTS) pin_anchors $(LIHIR_ADM_PIN_ANCHORS)
+                     selects $(LIHIR_ADM_SELECTS) pin_anchors $(LIHIR_ADM_PIN_ANCHORS) \
+                     pin_plan $(LIHIR_ADM_PIN_PLAN) copy_sides $(LIHIR_ADM_COPY_SIDES) copy_rows $(LIHIR_ADM_COPY_ROWS) \
+                     place_density $(LIHIR_ADM_PLACE_DENSITY) pin_spread $(LIHIR_ADM_PIN_SPREAD) mouth $(LIHIR_ADM_MOUTH) place_seed $(LIHIR_ADM_PLACE_SEED) \
+                     return_repeaters $(LIHIR_ADM_RETURN_REPEATERS)
 
 $(LIHIR_ADM_OUT)/settings: lihir_adm-always
 	@mkdir -p $(LIHIR_ADM_OUT)
@@ -102,7 +118,8 @@ lihir_adm-always:
 # Stages
 # ---------------------------------------------------------------------
 $(LIHIR_ADM_OUT)/1_floorplan.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_NETLIST) $(LIHIR_ADM_BANK_LEF) \
-                                    $(LIHIR_ADM_BANK_LIB) $(LIHIR_ADM_PIN_FILE) $(LIHIR_ADM_SCRIPTS)/floorplan.tcl)
+                                    $(LIHIR_ADM_BANK_LIB) $(LIHIR_ADM_PIN_FILE) $(LIHIR_ADM_SCRIPTS)/floorplan.tcl \
+                                    $(LIHIR_ADM_SCRIPTS)/pin_plan.tcl)
 	$(call run_lihir_adm,floorplan,1_floorplan)
 
 $(LIHIR_ADM_OUT)/2_pdn.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/1_floorplan.odb \
@@ -118,13 +135,14 @@ $(LIHIR_ADM_OUT)/3_scan.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/2_pdn.odb 
 
 # Global placement also stitches the chains
 $(LIHIR_ADM_OUT)/4_gpl.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/3_scan.odb $(LIHIR_ADM_SDC) \
-                              $(LIHIR_ADM_SCRIPTS)/gpl.tcl $(LIHIR_ADM_SCRIPTS)/chains.tcl)
+                              $(LIHIR_ADM_SCRIPTS)/gpl.tcl $(LIHIR_ADM_SCRIPTS)/chains.tcl \
+                              $(LIHIR_ADM_SCRIPTS)/pin_plan.tcl $(LIHIR_ADM_SCRIPTS)/write_word.tcl)
 	$(call run_lihir_adm,gpl,4_gpl)
 
 $(LIHIR_ADM_OUT)/4_gpl.v $(LIHIR_ADM_OUT)/4_gpl.def $(LIHIR_ADM_OUT)/scan_chains.json: $(LIHIR_ADM_OUT)/4_gpl.odb
 
 $(LIHIR_ADM_OUT)/5_place.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/4_gpl.odb $(LIHIR_ADM_SDC) \
-                                $(LIHIR_ADM_SCRIPTS)/place.tcl)
+                                $(LIHIR_ADM_SCRIPTS)/place.tcl $(LIHIR_ADM_SCRIPTS)/returns.tcl)
 	$(call run_lihir_adm,place,5_place)
 
 $(LIHIR_ADM_OUT)/5_place.def $(LIHIR_ADM_OUT)/5_place.v: $(LIHIR_ADM_OUT)/5_place.odb
@@ -156,7 +174,8 @@ $(LIHIR_ADM_OUT)/9_eco.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/8_route.odb
                               $(LIHIR_ADM_SCRIPTS)/eco.tcl $(LIHIR_ADM_SCRIPTS)/trunk.tcl) $(LIHIR_ADM_BANK_LIBS)
 	$(call run_lihir_adm,eco,9_eco)
 
-$(LIHIR_ADM_OUT)/final.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/9_eco.odb $(LIHIR_ADM_SCRIPTS)/final.tcl)
+$(LIHIR_ADM_OUT)/final.odb: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/9_eco.odb $(LIHIR_ADM_SCRIPTS)/final.tcl) \
+                            $(LIHIR_ADM_OUT)/9_eco.odb $(LIHIR_ADM_SDC) $(LIHIR_ADM_BANK_LIBS)
 	$(call run_lihir_adm,final,final)
 
 $(LIHIR_ADM_OUT)/final.def $(LIHIR_ADM_OUT)/final.v $(LIHIR_ADM_OUT)/final.spef: $(LIHIR_ADM_OUT)/final.odb
@@ -257,6 +276,54 @@ $(LIHIR_ADM_OUT)/final.png: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/final.def $
 	  $(OPENROAD) -exit -no_init $(LIHIR_ADM_SCRIPTS)/image.tcl > $(LIHIR_ADM_OUT)/logs/final_image.log 2>&1 \
 	  || { tail -n 20 $(LIHIR_ADM_OUT)/logs/final_image.log; exit 1; }
 	@echo "layout: lihir_adm picture $@"
+
+# Routed pictures without the supply nets, M8, M9 and fill. The M5-M7
+# wiring over the partitions and strips covers the cells at this scale,
+# so the cell picture draws M1 alone.
+LIHIR_ADM_SIGNAL_LAYERS ?= M1 M2 M3 M4 M5 M6 M7
+LIHIR_ADM_CELL_LAYERS   ?= M1
+LIHIR_ADM_DENSITY_BIN   ?= 5
+
+lihir_adm_layers_signal = $(LIHIR_ADM_SIGNAL_LAYERS)
+lihir_adm_layers_cells  = $(LIHIR_ADM_CELL_LAYERS)
+
+LIHIR_ADM_LAYER_PICTURES := $(LIHIR_ADM_OUT)/final_signal.png $(LIHIR_ADM_OUT)/final_cells.png
+
+$(LIHIR_ADM_LAYER_PICTURES): $(LIHIR_ADM_OUT)/final_%.png: \
+    $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/final.def $(LIHIR_ADM_SCRIPTS)/signal_image.tcl)
+	@mkdir -p $(LIHIR_ADM_OUT)/logs
+	@$(LIHIR_ADM_ENV) IMAGE_DEF=$(LIHIR_ADM_OUT)/final.def IMAGE_PNG=$@ IMAGE_LAYERS="$(lihir_adm_layers_$*)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(LIHIR_ADM_SCRIPTS)/signal_image.tcl \
+	  > $(LIHIR_ADM_OUT)/logs/final_$*_image.log 2>&1 \
+	  || { tail -n 20 $(LIHIR_ADM_OUT)/logs/final_$*_image.log; rm -f $@; exit 1; }
+	@echo "layout: lihir_adm picture $@"
+
+# Placement density per bin, with the bin values beside the picture
+$(LIHIR_ADM_OUT)/place_density.png: $(call lihir_adm_inputs,$(LIHIR_ADM_OUT)/5_place.def $(LIHIR_ADM_SCRIPTS)/density_image.tcl)
+	@mkdir -p $(LIHIR_ADM_OUT)/logs $(LIHIR_ADM_OUT)/reports
+	@$(LIHIR_ADM_ENV) IMAGE_DEF=$(LIHIR_ADM_OUT)/5_place.def IMAGE_PNG=$@ DENSITY_BIN=$(LIHIR_ADM_DENSITY_BIN) \
+	  DENSITY_CSV=$(LIHIR_ADM_OUT)/reports/place_density.csv QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init $(LIHIR_ADM_SCRIPTS)/density_image.tcl > $(LIHIR_ADM_OUT)/logs/place_density.log 2>&1 \
+	  || { tail -n 20 $(LIHIR_ADM_OUT)/logs/place_density.log; rm -f $@; exit 1; }
+	@echo "layout: lihir_adm picture $@"
+
+$(LIHIR_ADM_OUT)/reports/place_density.csv: $(LIHIR_ADM_OUT)/place_density.png
+
+.PHONY: final-signal-image-lihir_adm final-cells-image-lihir_adm density-image-lihir_adm eco-signal-image-lihir_adm
+final-signal-image-lihir_adm: $(LIHIR_ADM_OUT)/final_signal.png
+final-cells-image-lihir_adm:  $(LIHIR_ADM_OUT)/final_cells.png
+density-image-lihir_adm:      $(LIHIR_ADM_OUT)/place_density.png
+
+# The ECO's folders are set by its own make file, read after this one,
+# so its picture names them in the recipe only and is drawn on each call
+eco-signal-image-lihir_adm:
+	@test -f $(LIHIR_ADM_ECO_OUT)/final.def || { echo "eco: $(LIHIR_ADM_ECO_OUT)/final.def is missing"; exit 1; }
+	@mkdir -p $(LIHIR_ADM_ECO_OUT)/logs
+	@PLATFORM=$(PLATFORM) LIHIR_ADM_BANK_LEF=$(LIHIR_ADM_ECO_BANK_LEF) IMAGE_DEF=$(LIHIR_ADM_ECO_OUT)/final.def \
+	  IMAGE_PNG=$(LIHIR_ADM_ECO_OUT)/final_signal.png IMAGE_LAYERS="$(LIHIR_ADM_SIGNAL_LAYERS)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init $(LIHIR_ADM_SCRIPTS)/signal_image.tcl > $(LIHIR_ADM_ECO_OUT)/logs/final_signal_image.log 2>&1 \
+	  || { tail -n 20 $(LIHIR_ADM_ECO_OUT)/logs/final_signal_image.log; rm -f $(LIHIR_ADM_ECO_OUT)/final_signal.png; exit 1; }
+	@echo "eco: lihir_adm picture $(LIHIR_ADM_ECO_OUT)/final_signal.png"
 
 LIHIR_ADM_CHECK_DEF ?= $(LIHIR_ADM_OUT)/5_place.def
 

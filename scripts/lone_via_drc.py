@@ -13,9 +13,11 @@ from the via's own shapes. A via given with --clean passes when the deck
 finds no marker on it; one given with --marked passes when the deck finds
 at least one marker of each rule named by --rule (a known bad form, so
 that the check is seen to fail). A --clean via must also be placed in the
-DEF's SPECIALNETS section. Exit 0 only if every via passes; a via
-missing from the DEF, a deck that did not run or a report that can't be
-read fails.
+DEF's SPECIALNETS section. Markers of a rule given with --allow are
+counted and printed but do not fail a --clean via; this is for rules that
+every form of the via breaks alike, the generator's own included. Exit 0
+only if every via passes; a via missing from the DEF, a deck that did not
+run or a report that can't be read fails.
 """
 
 import argparse
@@ -157,6 +159,7 @@ def main():
     parser.add_argument("--clean", action="append", default=[], help="a via that must be clean alone")
     parser.add_argument("--marked", action="append", default=[], help="a via that must be marked alone")
     parser.add_argument("--rule", action="append", default=[], help="rules a --marked via must break")
+    parser.add_argument("--allow", action="append", default=[], help="a rule whose markers a --clean via may have")
     parser.add_argument("--out", required=True)
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
@@ -194,7 +197,10 @@ def main():
             shapes = ", ".join(f"{layer} {x2 - x1}x{y2 - y1}" for layer, x1, y1, x2, y2 in boxes)
             summary = ", ".join(f"{rule} {count}" for rule, count in sorted(found.items())) or "no marker"
             if expect == "clean":
-                ok = not found and uses.get(name, 0) > 0
+                judged = {rule: count for rule, count in found.items() if rule not in args.allow}
+                ok = not judged and uses.get(name, 0) > 0
+                if args.allow:
+                    summary += f"; allowed: {', '.join(args.allow)}"
                 summary += f"; placed {uses.get(name, 0)} times in SPECIALNETS"
             else:
                 ok = all(found.get(rule, 0) > 0 for rule in args.rule)

@@ -92,113 +92,12 @@ puts "pdn: $removed M4-M5 vias taken out at macro pin edges"
 # ---------------------------------------------------------------------
 # Supply vias onto the macros' M4 stripes, legal on their own
 # ---------------------------------------------------------------------
-# The macro grid's M4-M5 vias have one M4 pad over both cut rows, 96 nm
-# tall like the stripe under it. M4.W.3 bars a vertical M4 width that is
-# an even multiple of 24 nm; where the macro's pins are drawn the pad
-# merges into the stripe, but a level that does not draw the pins of
-# macros nested in this partition judges the pad alone. Each such via is
-# replaced by one with the same cuts and M5 shape and a pad of its own
-# for each cut row: the cut's height (24 nm) and 11 nm past the cut at
-# both ends along M4, the form of the kit's single-cut VIA45. The vias
-# are chosen by their layers (M4 to M5) and by lying on a macro's supply
-# pin of their own net.
-proc macro_supply_rects {block layer_name} {
-    set rects {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock]} {
-            continue
-        }
-        set transform [$inst getTransform]
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                continue
-            }
-            set net [[$inst findITerm [$mterm getName]] getNet]
-            if {$net eq "NULL"} {
-                continue
-            }
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    set layer [$box getTechLayer]
-                    if {$layer eq "NULL" || [$layer getName] ne $layer_name} {
-                        continue
-                    }
-                    set rect [$box getBox]
-                    $transform apply $rect
-                    lappend rects [list [$net getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-                }
-            }
-        }
-    }
-    return $rects
-}
-
-proc split_pad_via {block via end_extension} {
-    set name "[$via getName]_split"
-    set split [$block findVia $name]
-    if {$split ne "NULL"} {
-        return $split
-    }
-    set split [odb::dbVia_create $block $name]
-    foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        switch -- [$layer getName] {
-            V4 {
-                odb::dbBox_create $split $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-                set m4 [[$block getTech] findLayer M4]
-                odb::dbBox_create $split $m4 [expr {[$box xMin] - $end_extension}] [$box yMin] \
-                    [expr {[$box xMax] + $end_extension}] [$box yMax]
-            }
-            M5 {
-                odb::dbBox_create $split $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-    return $split
-}
-
-set end_extension [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
-set stripes [macro_supply_rects $block M4]
-set split_count 0
-set kept_count 0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        set targets {}
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia]} {
-                continue
-            }
-            set via [$sbox getBlockVia]
-            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"
-                || [[$via getTopLayer] getName] ne "M5"} {
-                continue
-            }
-            lassign [$sbox getViaXY] x y
-            set on_stripe 0
-            foreach stripe $stripes {
-                lassign $stripe stripe_net x0 y0 x1 y1
-                if {$stripe_net eq $net_name && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                    set on_stripe 1
-                    break
-                }
-            }
-            if {$on_stripe} {
-                lappend targets $sbox
-            } else {
-                incr kept_count
-            }
-        }
-        foreach sbox $targets {
-            set via [$sbox getBlockVia]
-            lassign [$sbox getViaXY] x y
-            set shape [$sbox getWireShapeType]
-            odb::dbSBox_create $swire [split_pad_via $block $via $end_extension] $x $y $shape
-            odb::dbSBox_destroy $sbox
-            incr split_count
-        }
-    }
-}
+# The macro grid's M4-M5 vias have one 96 nm M4 pad over both cut rows,
+# which M4.W.3 bars at a level that does not draw the nested SRAMs' pins.
+# Each via on a macro supply pin of its own net gets a pad for each cut
+# row instead.
+source $flow_dir/lib/pdn_vias.tcl
+lassign [split_macro_supply_vias $block {VDD VSS}] split_count kept_count
 puts "pdn: $split_count M4-M5 vias on macro supply stripes given a pad for each cut row; $kept_count other M4-M5 vias kept"
 if {$split_count == 0} {
     error "pdn: no M4-M5 via lies on a macro supply stripe"

@@ -34,7 +34,7 @@ proc macro_height {master} {
 
 # Lowest place at or above y, in microns, that puts the macro's pins on
 # the given layer onto that layer's tracks, in R0 or MY
-proc track_aligned_y {master_name layer_name y} {
+proc track_aligned_y {master_name layer_name y {orient R0}} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $master_name]
@@ -57,6 +57,10 @@ proc track_aligned_y {master_name layer_name y} {
         error "floorplan: $master_name has no pin on $layer_name"
     }
 
+    # A macro turned upside down has its pins measured from its top edge
+    if {$orient in {MX R180}} {
+        set pin_y [expr {[$master getHeight] - $pin_y}]
+    }
     set origin [expr {round($y * $unit)}]
     set shift [expr {($first - $origin - $pin_y) % $step}]
     return [expr {double($origin + $shift) / $unit}]

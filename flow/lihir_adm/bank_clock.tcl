@@ -49,3 +49,27 @@ proc report_bank_clocks {file scenes pins} {
     }
     close $out
 }
+
+# One line a copy and scene: clock pin arrival, slew and lead over the
+# mean arrival at the top's flops, then the spread of the copies' arrivals
+proc report_copy_clocks {file scenes pins} {
+    set flops [register_clock_pins]
+    set out [open $file a]
+    foreach scene $scenes {
+        lassign [arrival_spread $flops $scene] mean low high
+        set arrivals {}
+        foreach pin $pins {
+            set arrival [clock_pin_arrival $pin $scene]
+            lappend arrivals $arrival
+            set line [format "copy  %-3s %-28s pin %6.1f ps  slew %5.1f  lead %6.1f ps" \
+                $scene [get_full_name $pin] $arrival [get_property $pin slew_max] [expr {$mean - $arrival}]]
+            puts $line
+            puts $out $line
+        }
+        set arrivals [lsort -real $arrivals]
+        set line [format "copy  %-3s skew between copies %5.1f ps" $scene [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+        puts $line
+        puts $out $line
+    }
+    close $out
+}

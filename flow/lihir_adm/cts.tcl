@@ -25,16 +25,26 @@ set bank_boxes [lmap inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $bank_master} continue
     $inst getBBox
 }]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set copy_edge 0.0
+set east_copy_edge [um [$die xMax]]
+set east_copy_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $copy_master} {
-        set copy_edge [expr {max($copy_edge, [um [[$inst getBBox] xMax]])}]
+    if {[[$inst getMaster] getName] ne $copy_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $die_middle} {
+        set copy_edge [expr {max($copy_edge, [um [$box xMax]])}]
+    } else {
+        set east_copy_edge [expr {min($east_copy_edge, [um [$box xMin]])}]
+        lappend east_copy_pins [iterm_location [$inst findITerm clk]]
     }
 }
 set region_west    [um [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box xMin}]]]
 set region_south   [um [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]]]
 set region_north   [um [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box yMax}]]]
-set region_east    [um [$die xMax]]
+set region_east    [um [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box xMax}]]]
 set channel_south  [um [tcl::mathfunc::max {*}[lmap box $bank_boxes {
     if {[$box yMax] >= [dbu $region_north]} continue
     $box yMax
@@ -59,6 +69,17 @@ foreach {side strip_y} [list north $north_y south $south_y] {
         lappend points [list $x $strip_y]
     }
     dict set trunk_paths $side $points
+}
+
+# East copies get a branch from the end of their strip's trunk into the
+# column between the east partitions and the copies, level with the
+# copy's clock pin, as the west copies hang on the west column
+set east_column_x [expr {($region_east + $east_copy_edge) / 2.0}]
+set east_branches [dict create]
+foreach location $east_copy_pins {
+    lassign $location pin_x pin_y
+    set side [expr {[um $pin_y] > ([um [$die yMax]] / 2.0) ? "north" : "south"}]
+    dict set east_branches $side [list [list $east_column_x [um $pin_y]]]
 }
 read_mode_sdc func
 set_routing_layers -signal $signal_layers -clock $tree_layers
@@ -123,7 +144,12 @@ set trunk_nets [build_chain clock_trunk $core_net [list $trunk_root] $trunk_buff
 set west_net [lindex $trunk_nets 0]
 foreach side {north south} {
     set points [dict get $trunk_paths $side]
-    lappend trunk_nets {*}[build_chain clock_trunk_$side $west_net $points $trunk_buffer]
+    set side_nets [build_chain clock_trunk_$side $west_net $points $trunk_buffer]
+    lappend trunk_nets {*}$side_nets
+    if {[dict exists $east_branches $side]} {
+        lappend trunk_nets {*}[build_chain clock_trunk_east_$side [lindex $side_nets end] \
+            [dict get $east_branches $side] $trunk_buffer]
+    }
 }
 dict for {name target} $targets {
     set input [dict get $target input]
@@ -180,6 +206,7 @@ set copy_clock_pins [get_pins [lmap pair $copy_pins {join $pair /}]]
 set bank_clock_pins [get_pins u_bank*/clk_core]
 report_clock_figures $out/reports/6_cts_clock.txt $repair_corners $copy_clock_pins
 report_bank_clocks $out/reports/6_cts_clock.txt $repair_corners $bank_clock_pins
+report_copy_clocks $out/reports/6_cts_clock.txt $repair_corners $copy_clock_pins
 report_clock_skew -include_internal_latency >> $out/reports/6_cts_clock.txt
 
 # ---------------------------------------------------------------------
@@ -222,7 +249,8 @@ estimate_parasitics -placement -spef_file $out/6_cts.spef
 report_corner_summary 6_cts func $out/reports/6_cts.txt
 report_clock_figures $out/reports/6_cts_clock_repaired.txt $repair_corners $copy_clock_pins
 report_bank_clocks $out/reports/6_cts_clock_repaired.txt $repair_corners $bank_clock_pins
-check_macros_legal {R0 MX MY}
+report_copy_clocks $out/reports/6_cts_clock_repaired.txt $repair_corners $copy_clock_pins
+check_macros_legal {R0 R180 MX MY}
 check_supply_connections
 
 run_hook cts

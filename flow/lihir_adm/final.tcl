@@ -4,7 +4,56 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_stage $out/9_eco.odb
+read_stage_corners $out/9_eco.odb
+
+# RVT hold cells on paths under the setup margin take their LVT twin
+# while the endpoint's hold slack stays over the hold margin
+proc swap_hold_cells_on_setup_misses {setup_margin hold_margin} {
+    set swapped {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [$path_end pin]]
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set cell [get_property $inst ref_name]
+            if {![regexp {^(HB\dxp67_ASAP7_75t)_R$} $cell -> stem] || [get_full_name $inst] in $swapped} {
+                continue
+            }
+            if {[get_property [get_pins $endpoint] slack_max] >= $setup_margin} {
+                break
+            }
+            replace_cell [get_full_name $inst] ${stem}_L
+            if {[get_property [get_pins $endpoint] slack_min] < $hold_margin} {
+                replace_cell [get_full_name $inst] $cell
+                break
+            }
+            lappend swapped [get_full_name $inst]
+        }
+    }
+    return $swapped
+}
+
+# ---------------------------------------------------------------------
+# Hold cells on setup misses
+# ---------------------------------------------------------------------
+# Hold repair after routing can leave a path a few ps short of setup
+# behind a chain of hold cells. Each RVT hold cell on such a path takes
+# the LVT cell of the same footprint, which needs no new wire, as long as
+# the endpoint keeps its hold margin at the fast corner. The routed
+# stage's own extraction serves, since extraction here would drop the
+# router's patches from the database written below.
+set ::clock_tree_built 1
+read_mode_sdc func
+set_propagated_clock [all_clocks]
+foreach scene $repair_corners {
+    read_spef -corner $scene $out/9_eco_routed.spef
+}
+set swapped [swap_hold_cells_on_setup_misses 3.0 10.0]
+puts "final: [llength $swapped] hold cells swapped to LVT: [join $swapped { }]"
+report_corner_summary final_swap func $out/reports/final_swap.txt
 
 # The database and the DEF come before extraction, which would drop the
 # router's patches from the wires

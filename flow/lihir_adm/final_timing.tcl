@@ -43,4 +43,5 @@ foreach scene [sta::scenes] {
 set copy_clock_pins [get_pins [lsearch -all -inline -not [macro_clock_pins] u_bank*]]
 report_clock_figures $out/reports/final_${mode}_${corner}_clock.txt $scenes $copy_clock_pins $corner
 report_bank_clocks $out/reports/final_${mode}_${corner}_clock.txt $scenes [get_pins u_bank*/clk_core]
+report_copy_clocks $out/reports/final_${mode}_${corner}_clock.txt $scenes $copy_clock_pins
 report_clock_skew >> $out/reports/final_${mode}_${corner}_clock.txt

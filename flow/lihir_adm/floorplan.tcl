@@ -24,17 +24,23 @@ if {[llength $banks] != 4 || [llength $copies] != 4} {
 # ---------------------------------------------------------------------
 # Heights are whole rows. Partition columns start on 0.432 um, where the
 # site, M3 and M5 grids meet, so the partitions' pins stay on the top's
-# tracks. The west strip takes what is left of the 2:1 width; if that is
-# too narrow for a copy and its registers, the strips grow by a row.
+# tracks. The copy strips take what is left of the 2:1 width, shared
+# between a west and an east strip when the copies stand on both sides;
+# if a strip is too narrow for a copy and its registers, the client
+# strips grow by a row.
 set bank_width  [macro_width $bank_master]
 set bank_height [macro_height $bank_master]
 set bank_rows   [expr {int(ceil($bank_height / $row_height - 1e-6))}]
 set copy_width  [macro_width $copy_master]
 set copy_height [macro_height $copy_master]
-set west_min    [expr {$copy_width + 2 * $macro_halo + 4.0}]
+set copy_strip_min [expr {$copy_width + 2 * $macro_halo + 4.0}]
 
 proc snap_down {value grid} {
     return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
 while 1 {
@@ -42,9 +48,16 @@ while 1 {
     set north_y  [expr {$south_y + ($bank_rows + $channel_rows) * $row_height}]
     set die_height [expr {$north_y + ($bank_rows + $strip_rows) * $row_height}]
     set die_width  [expr {2 * $die_height}]
-    set east_x [snap_down [expr {$die_width - $bank_width}] $column_grid]
-    set west_x [snap_down [expr {$east_x - $channel_min - $bank_width}] $column_grid]
-    if {$west_x >= $west_min} {
+    if {$copy_sides eq "both"} {
+        set spare  [expr {$die_width - 2 * $bank_width - $channel_min}]
+        set west_x [snap_down [expr {$spare / 2.0}] $column_grid]
+        set east_x [snap_up [expr {$west_x + $bank_width + $channel_min}] $column_grid]
+    } else {
+        set east_x [snap_down [expr {$die_width - $bank_width}] $column_grid]
+        set west_x [snap_down [expr {$east_x - $channel_min - $bank_width}] $column_grid]
+    }
+    set east_strip [expr {$die_width - $east_x - $bank_width}]
+    if {$west_x >= $copy_strip_min && ($copy_sides ne "both" || $east_strip >= $copy_strip_min)} {
         break
     }
     incr strip_rows
@@ -61,8 +74,8 @@ initialize_floorplan -die_area  [list 0 0 $die_width $die_height] \
                      -site $site
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: die %.3f x %.3f um, west strip %.3f um, strips %.3f um, channels %.3f x %.3f um" \
-    $die_width $die_height $west_x [expr {$strip_rows * $row_height}] \
+puts [format "floorplan: die %.3f x %.3f um, copy strips %.3f and %.3f um, client strips %.3f um, channels %.3f x %.3f um" \
+    $die_width $die_height $west_x $east_strip [expr {$strip_rows * $row_height}] \
     $channel_width [expr {$channel_rows * $row_height}]]
 
 # ---------------------------------------------------------------------
@@ -84,21 +97,48 @@ foreach inst $banks place $bank_places {
 # ---------------------------------------------------------------------
 # Instruction copies
 # ---------------------------------------------------------------------
-# Stacked against the west edge with their pins turned east, copies 0 and
-# 1 from the top down and 2 and 3 from the bottom up.
+# With copies on both sides, copies 0 and 2 stand in the west strip and
+# copies 1 and 3 in the east strip, pins turned to the partitions, either
+# one above and one below the horizontal channel, so that the write word
+# runs along the channel, or at the strip's north and south ends.
+# Otherwise all four are stacked against the west edge, copies 0 and 1
+# from the top down and 2 and 3 from the bottom up.
 set copy_gap [expr {4 * $row_height}]
 set copy_rows [expr {int(ceil(($copy_height + $copy_gap) / $row_height - 1e-6))}]
 set top_y  [snap_down [expr {$die_height - $row_height - $copy_height}] $row_height]
-set copy_places [list \
-    $top_y \
-    [expr {$top_y - $copy_rows * $row_height}] \
-    $row_height \
-    [expr {($copy_rows + 1) * $row_height}]]
+set east_copy_x [expr {$die_width - $copy_width}]
+# Beside the channel the copies stand apart by the write buffer's band,
+# and the upper ones are mirrored, so that every copy's read data pins
+# face its client strip and its write data and address pins the band.
+set channel_y [expr {$south_y + $bank_rows * $row_height + $channel_rows * $row_height / 2.0}]
+set band_gap [expr {$write_band + 2 * $macro_halo}]
+set upper_y [snap_down [expr {$channel_y + $band_gap / 2.0}] $row_height]
+set lower_y [snap_down [expr {$channel_y - $band_gap / 2.0 - $copy_height}] $row_height]
+if {$copy_sides eq "both" && $copy_rows_at eq "channel"} {
+    set copy_places [list \
+        [list 0.0 $upper_y R180] \
+        [list $east_copy_x $upper_y MX] \
+        [list 0.0 $lower_y MY] \
+        [list $east_copy_x $lower_y R0]]
+} elseif {$copy_sides eq "both"} {
+    set copy_places [list \
+        [list 0.0 $top_y MY] \
+        [list $east_copy_x $top_y R0] \
+        [list 0.0 $row_height MY] \
+        [list $east_copy_x $row_height R0]]
+} else {
+    set copy_places [list \
+        [list 0.0 $top_y MY] \
+        [list 0.0 [expr {$top_y - $copy_rows * $row_height}] MY] \
+        [list 0.0 $row_height MY] \
+        [list 0.0 [expr {($copy_rows + 1) * $row_height}] MY]]
+}
 
 # Each place is raised to the next one that puts the M4 pins on tracks
-foreach inst $copies y $copy_places {
-    set y [track_aligned_y $copy_master M4 $y]
-    place_macro -macro_name [$inst getName] -location [list 0.0 $y] -orientation MY -exact
+foreach inst $copies place $copy_places {
+    lassign $place x y orient
+    set y [track_aligned_y $copy_master M4 $y $orient]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 
@@ -122,6 +162,16 @@ report_tap_reach $tap_master 30.0
 set vertical_channel [list [expr {$west_x + $bank_width}] $south_y $east_x [expr {$north_y + $bank_height}]]
 set horizontal_channel [list $west_x [expr {$south_y + $bank_height}] $die_width $north_y]
 set keep_out [list $vertical_channel]
+
+# The centre-line crossing of each client strip meets the vertical
+# channel's own wires at the channel's mouth, where global route found its
+# worst gcells. The strips keep logic out of a stretch around each mouth.
+if {$mouth_margin > 0} {
+    set mouth_low  [expr {$west_x + $bank_width - $mouth_margin}]
+    set mouth_high [expr {$east_x + $mouth_margin}]
+    lappend keep_out [list $mouth_low $row_height $mouth_high $south_y]
+    lappend keep_out [list $mouth_low [expr {$north_y + $bank_height}] $mouth_high [expr {$die_height - $row_height}]]
+}
 if {$select_area eq "strips"} {
     lappend keep_out $horizontal_channel
 }
@@ -160,20 +210,26 @@ puts "floorplan: $reserved of $track_index M7 tracks reserved"
 # ---------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------
-# Every pin comes from the committed pin file, which chip integration
-# holds as well. Each client pin there stands over its response register
-# in the routed layout the file was taken from (bit order had left port
-# nets of up to 100 um along the strips' horizontal tracks), and the west
-# edge carries the register port, clocks, resets and scan between the
-# instruction copies.
+# With the pin plan set to the file, every pin comes from the committed
+# pin file. Otherwise the pins are placed from the data flow, each
+# client's pins over its partition and the west pins in the file's order
+# between the west copies, and the pin file is later written from the
+# routed layout.
 source $flow_dir/lib/pins.tcl
-set pin_count [place_pins_from_file $pin_file]
-puts "floorplan: $pin_count pins placed from $pin_file"
+if {$pin_plan eq "file"} {
+    set pin_count [place_pins_from_file $pin_file]
+    puts "floorplan: $pin_count pins placed from $pin_file"
+} else {
+    source $flow_dir/lihir_adm/pin_plan.tcl
+    place_client_pins_by_flow $client_pin_pitch $client_pin_layers $client_pin_spread
+    set west_count [place_west_pins_by_flow $pin_file $west_pin_pitch $west_pin_layers [expr {2 * $macro_halo}]]
+    puts "floorplan: client pins placed over their partitions, $west_count west pins in the order of $pin_file"
+}
 
 # ---------------------------------------------------------------------
 # Save
 # ---------------------------------------------------------------------
-check_macros_legal {R0 MX MY}
+check_macros_legal {R0 R180 MX MY}
 run_hook floorplan
 write_db  $out/1_floorplan.odb
 write_def $out/1_floorplan.def

@@ -131,17 +131,19 @@ set core  [$block getCoreArea]
 set bank_low  [$core yMax]
 set bank_high [$core yMin]
 set bank_west [$core xMax]
+set bank_east [$core xMin]
 foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
     set box [$inst getBBox]
     set bank_low  [expr {min($bank_low, [$box yMin])}]
     set bank_high [expr {max($bank_high, [$box yMax])}]
     set bank_west [expr {min($bank_west, [$box xMin])}]
+    set bank_east [expr {max($bank_east, [$box xMax])}]
 }
 set gap   [expr {round(($macro_halo + $pin_gap_rows * $row_height) * $dbu)}]
 set depth [expr {round($return_rows * $row_height * $dbu)}]
 set strips [dict create \
-    north [list $bank_west [expr {$bank_high + $gap}] [$core xMax] [expr {$bank_high + $gap + $depth}]] \
-    south [list $bank_west [expr {$bank_low - $gap - $depth}] [$core xMax] [expr {$bank_low - $gap}]]]
+    north [list $bank_west [expr {$bank_high + $gap}] $bank_east [expr {$bank_high + $gap + $depth}]] \
+    south [list $bank_west [expr {$bank_low - $gap - $depth}] $bank_east [expr {$bank_low - $gap}]]]
 
 # ---------------------------------------------------------------------
 # Pin lanes
@@ -215,6 +217,57 @@ foreach {strip cone other} $region_cones {
 }
 
 # ---------------------------------------------------------------------
+# Instruction write word through the horizontal channel
+# ---------------------------------------------------------------------
+# With copies in both strips, the write buffer stands in the west strip
+# level with the horizontal channel, and each word bit that reaches the
+# east copies gets a repeater at the channel's east end, so that the word
+# crosses the die in the channel rather than in the client strips.
+source $flow_dir/lihir_adm/write_word.tcl
+set east_repeaters {}
+if {$copy_sides eq "both"} {
+    set halo_dbu [expr {round($macro_halo * $dbu)}]
+    set channel_low  $bank_high
+    set channel_high $bank_low
+    foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
+        set box [$inst getBBox]
+        if {[$box yMin] > [expr {($bank_low + $bank_high) / 2}]} {
+            set channel_high [expr {min($channel_high, [$box yMin])}]
+        } else {
+            set channel_low [expr {max($channel_low, [$box yMax])}]
+        }
+    }
+    set channel_middle [expr {($channel_low + $channel_high) / 2}]
+    set band [expr {round($write_band * $dbu)}]
+    set row_dbu [expr {round($row_height * $dbu)}]
+    set site_dbu [expr {round(0.054 * $dbu)}]
+    set band_low [expr {($channel_middle - $band / 2) / $row_dbu * $row_dbu}]
+
+    set writer_region [odb::dbRegion_create $block writer]
+    $writer_region setRegionType INCLUSIVE
+    odb::dbBox_create $writer_region [$core xMin] $band_low [expr {$bank_west - $halo_dbu}] [expr {$band_low + $band}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_writer.*" [$inst getName]]} {
+            $writer_region addInst $inst
+            incr count
+        }
+    }
+    puts "place: $count write buffer cells held to the west strip beside the channel"
+
+    set east_low  [expr {($bank_east + $halo_dbu + $site_dbu - 1) / $site_dbu * $site_dbu}]
+    set east_high [expr {[$core xMax] - $halo_dbu}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $copy_master && [[$inst getBBox] xMin] > $bank_east} {
+            set east_high [expr {min($east_high, [[$inst getBBox] xMin] - $halo_dbu)}]
+        }
+    }
+    set east_repeaters [place_east_write_repeaters u_writer. $write_repeater \
+        [list $east_low $band_low $east_high [expr {$band_low + $band}]] 4]
+    puts "place: [llength $east_repeaters] write word repeaters at the east end of the channel"
+}
+
+# ---------------------------------------------------------------------
 # Placement anchors at the client pins
 # ---------------------------------------------------------------------
 # While the cells are placed, each client's pins stand in bit order over
@@ -226,74 +279,9 @@ foreach {strip cone other} $region_cones {
 # overflowed by 14,000 to 114,000 tracks in seven placement variants. The
 # pins go back to the file after placement.
 source $flow_dir/lib/pins.tcl
-set anchor_pitch 0.144
-
-proc pin_x {inst pin} {
-    lassign [[$inst findITerm $pin] getAvgXY] found x y
-    if {!$found} {
-        error "place: [$inst getName]/$pin has no shape"
-    }
-    return [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
+source $flow_dir/lihir_adm/pin_plan.tcl
 if {$pin_anchors} {
-    set die      [$block getDieArea]
-    set half_x   [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-    set east_end [expr {[$core xMin] / double($dbu)}]
-    foreach inst [macros_by_index $bank_master {u_bank(\d)}] {
-        set east_end [expr {max($east_end, [[$inst getBBox] xMax] / double($dbu))}]
-    }
-    set west_x [expr {$bank_west / double($dbu)}]
-    set client_spans [list \
-        [list top    $west_x $half_x] \
-        [list top    $half_x $east_end] \
-        [list bottom $west_x $half_x] \
-        [list bottom $half_x $east_end]]
-
-    # The pins of the file are taken off first, so that no anchor finds
-    # its track taken and moves on
-    foreach bterm [$block getBTerms] {
-        if {[regexp {^c\d_} [$bterm getName]]} {
-            foreach bpin [$bterm getBPins] {
-                odb::dbBPin_destroy $bpin
-            }
-        }
-    }
-
-    set client 0
-    foreach bank [macros_by_index $bank_master {u_bank(\d)}] span $client_spans {
-        lassign $span edge low high
-        set prefix c${client}_
-        set groups {}
-        set word_centres {}
-        for {set word 0} {$word < 8} {incr word} {
-            set centre [expr {([pin_x $bank "rsp_data\[[expr {64 * $word}]\]"] + \
-                               [pin_x $bank "rsp_data\[[expr {64 * $word + 63}]\]"]) / 2}]
-            lappend word_centres $centre
-            lappend groups [list $centre [port_bits_range ${prefix}rsp_data [expr {64 * $word}] 64]]
-        }
-        for {set part 0} {$part < 8} {incr part} {
-            if {$part < 7} {
-                set centre [expr {([lindex $word_centres $part] + [lindex $word_centres [expr {$part + 1}]]) / 2}]
-            } else {
-                set centre [expr {[lindex $word_centres 7] + 12.0}]
-            }
-            set width [expr {min(31, 248 - 31 * $part)}]
-            lappend groups [list $centre [port_bits_range ${prefix}rsp_instr [expr {31 * $part}] $width]]
-        }
-        set control [concat [list ${prefix}req_valid] [port_bits ${prefix}req_ptr 10] \
-                            [port_bits ${prefix}req_index 6] [port_bits ${prefix}req_tag 8] \
-                            [list ${prefix}rsp_valid] [port_bits ${prefix}rsp_tag 8] \
-                            [port_bits ${prefix}rsp_err 10] [port_bits ${prefix}slot 4] [list ${prefix}ready]]
-        lappend groups [list [pin_x $bank req_valid] $control]
-
-        set ordered {}
-        foreach group [lsort -real -index 0 $groups] {
-            lappend ordered {*}$group
-        }
-        place_pin_groups $edge $ordered $anchor_pitch {M5} $low $high
-        incr client
-    }
+    place_client_pins_by_flow $client_pin_pitch $client_pin_layers
     puts "place: client pins at their placement anchors"
 }
 
@@ -346,9 +334,16 @@ if {[tcl::mathfunc::max {*}[lmap chain $chains {llength $chain}]] > $scan_limit}
 
 global_placement -skip_initial_place {*}$place_options
 
-# Every pin goes back to its place in the pin file
-set pin_count [place_pins_from_file $pin_file]
-puts "place: $pin_count pins placed again from $pin_file"
+# With anchors, every pin goes back to its place in the pin file
+if {$pin_anchors} {
+    set pin_count [place_pins_from_file $pin_file]
+    puts "place: $pin_count pins placed again from $pin_file"
+}
+
+# The write word repeaters are legalized with the other cells from here on
+foreach inst $east_repeaters {
+    $inst setPlacementStatus PLACED
+}
 
 # The regions steer global placement only. Repair buffers join no region,
 # and a region closes its rows to them, so the regions go before repair.
@@ -358,7 +353,7 @@ foreach region [$block getRegions] {
 
 estimate_parasitics -placement
 check_constraints_clean $out/reports/4_gpl_constraints.txt
-check_macros_legal {R0 MX MY}
+check_macros_legal {R0 R180 MX MY}
 check_supply_connections
 
 run_hook gpl

@@ -58,7 +58,7 @@ global_connect
 report_corner_summary 7_grt func $out/reports/7_grt.txt
 report_clock_figures $out/reports/7_grt_clock.txt $repair_corners $copy_clock_pins
 report_bank_clocks $out/reports/7_grt_clock.txt $repair_corners [get_pins u_bank*/clk_core]
-check_macros_legal {R0 MX MY}
+check_macros_legal {R0 R180 MX MY}
 check_supply_connections
 
 run_hook grt

@@ -236,6 +236,20 @@ dict for {key ys} $rail_ties {
 puts "pdn: $ties M3 rail ties along the strap columns"
 
 # ---------------------------------------------------------------------
+# Copy supply vias, legal on their own
+# ---------------------------------------------------------------------
+# The copy grid's M4-M5 vias have one 96 nm M4 pad over their cuts, which
+# M4.W.3 bars at a chip level that does not draw the copies' pins. Each
+# via on a copy's supply pin of its own net gets one 24 nm pad over its
+# row of cuts instead.
+source $flow_dir/lib/pdn_vias.tcl
+lassign [split_macro_supply_vias $block {VDD VSS}] split_count kept_count
+puts "pdn: $split_count M4-M5 vias on macro supply stripes given a pad for each cut row; $kept_count other M4-M5 vias kept"
+if {$split_count == 0} {
+    error "pdn: no M4-M5 via lies on a macro supply stripe"
+}
+
+# ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
 # A grid that fails is kept apart for viewing, and the stage fails.

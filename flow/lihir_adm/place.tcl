@@ -14,6 +14,17 @@ set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_dont_use [get_lib_cells {HB*}]
 run_hook place_setup
 
+# ---------------------------------------------------------------------
+# Bank return repeaters
+# ---------------------------------------------------------------------
+# Each partition return output gets one repeater beside its pin, which
+# drives the four clients' selects. Without it, repair put a buffer of
+# its own at each pin and later ones along the way, which zigzagged.
+if {$return_repeaters} {
+    source $flow_dir/lihir_adm/returns.tcl
+    plan_return_repeaters -chains 0
+}
+
 estimate_parasitics -placement
 check_constraints_clean $out/reports/5_place_constraints.txt
 
@@ -48,7 +59,7 @@ global_connect
 # ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
-check_macros_legal {R0 MX MY}
+check_macros_legal {R0 R180 MX MY}
 check_supply_connections
 check_power_grid -net VDD
 check_power_grid -net VSS

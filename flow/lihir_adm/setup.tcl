@@ -32,11 +32,14 @@ set_thread_count $::env(THREADS)
 set site          asap7sc7p5t
 set row_height    0.270
 set column_grid   0.432
-set strip_rows    [expr {[info exists ::env(LIHIR_ADM_STRIP_ROWS)] ? $::env(LIHIR_ADM_STRIP_ROWS) : 100}]
+set strip_rows    [expr {[info exists ::env(LIHIR_ADM_STRIP_ROWS)] ? $::env(LIHIR_ADM_STRIP_ROWS) : 90}]
 set channel_rows  [expr {[info exists ::env(LIHIR_ADM_CHANNEL_ROWS)] ? $::env(LIHIR_ADM_CHANNEL_ROWS) : 37}]
 set channel_min   [expr {[info exists ::env(LIHIR_ADM_VCHANNEL)] ? $::env(LIHIR_ADM_VCHANNEL) : 10.0}]
 set channel_max   12.0
+set mouth_margin  [expr {[info exists ::env(LIHIR_ADM_MOUTH)] ? $::env(LIHIR_ADM_MOUTH) : 0.0}]
 set macro_halo    1.08
+set copy_sides    [expr {[info exists ::env(LIHIR_ADM_COPY_SIDES)] ? $::env(LIHIR_ADM_COPY_SIDES) : "both"}]
+set copy_rows_at  [expr {[info exists ::env(LIHIR_ADM_COPY_ROWS)] ? $::env(LIHIR_ADM_COPY_ROWS) : "channel"}]
 set south_orient  [expr {[info exists ::env(LIHIR_ADM_SOUTH)] ? $::env(LIHIR_ADM_SOUTH) : "MX"}]
 set north_orient  [expr {[info exists ::env(LIHIR_ADM_NORTH)] ? $::env(LIHIR_ADM_NORTH) : "R0"}]
 
@@ -62,11 +65,20 @@ set clock_layers  M4-M7
 # ---------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------
-set place_density 0.60
-set place_seed    1
-set pin_anchors   [expr {[info exists ::env(LIHIR_ADM_PIN_ANCHORS)] ? $::env(LIHIR_ADM_PIN_ANCHORS) : 1}]
+set place_density [expr {[info exists ::env(LIHIR_ADM_PLACE_DENSITY)] ? $::env(LIHIR_ADM_PLACE_DENSITY) : 0.50}]
+set place_seed    [expr {[info exists ::env(LIHIR_ADM_PLACE_SEED)] ? $::env(LIHIR_ADM_PLACE_SEED) : 1}]
+set pin_anchors   [expr {[info exists ::env(LIHIR_ADM_PIN_ANCHORS)] ? $::env(LIHIR_ADM_PIN_ANCHORS) : 0}]
+set pin_plan      [expr {[info exists ::env(LIHIR_ADM_PIN_PLAN)] ? $::env(LIHIR_ADM_PIN_PLAN) : "flow"}]
+set client_pin_pitch  0.144
+set client_pin_layers {M5}
+set client_pin_spread [expr {[info exists ::env(LIHIR_ADM_PIN_SPREAD)] ? $::env(LIHIR_ADM_PIN_SPREAD) : "bank"}]
+set west_pin_pitch    0.144
+set west_pin_layers   {M4 M6}
 set pin_gap_rows  [expr {[info exists ::env(LIHIR_ADM_PIN_GAP_ROWS)] ? $::env(LIHIR_ADM_PIN_GAP_ROWS) : 4}]
 set return_rows   [expr {[info exists ::env(LIHIR_ADM_RETURN_ROWS)] ? $::env(LIHIR_ADM_RETURN_ROWS) : 20}]
+set write_band      20.0
+set return_repeaters [expr {[info exists ::env(LIHIR_ADM_RETURN_REPEATERS)] ? $::env(LIHIR_ADM_RETURN_REPEATERS) : 1}]
+set write_repeater  BUFx4_ASAP7_75t_R
 set place_repeaters [expr {[info exists ::env(LIHIR_ADM_REPEATERS)] ? $::env(LIHIR_ADM_REPEATERS) : 0}]
 
 # ---------------------------------------------------------------------

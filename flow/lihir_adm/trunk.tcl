@@ -14,6 +14,9 @@ proc clock_region {x y} {
     if {$x < $region_west} {
         return [expr {$y >= ($region_south + $region_north) / 2.0 ? "west_north" : "west_south"}]
     }
+    if {$x > $region_east} {
+        return [expr {$y >= ($region_south + $region_north) / 2.0 ? "east_north" : "east_south"}]
+    }
     set width [expr {($region_east - $region_west) / double($region_columns)}]
     set column [expr {min($region_columns - 1, int(($x - $region_west) / $width))}]
     if {$y >= $region_north} {
