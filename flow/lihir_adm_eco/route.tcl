@@ -45,10 +45,19 @@ if {$failed} {
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
+            # A dont_touch cell or net (a return repeater, a clock net)
+            # refuses the reconnection, so its mark is lifted for it
+            set net_held [$net isDoNotTouch]
+            $net setDoNotTouch 0
             foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $net
+                $inst setDoNotTouch $held
             }
+            $net setDoNotTouch $net_held
         }
         global_route -end_incremental
         detailed_route -output_drc $drc_report -top_routing_layer $eco_top_layer -droute_end_iter 64 \
