@@ -179,12 +179,15 @@ and to ``scan_out`` (top)                                          sign-off time
 ``set_multicycle_path 2 -setup`` and ``1 -hold`` from the  func    the fields hold from the edge that
 hub's held access fields to the partitions' ``cfg_we``,            loads them until two edges later,
 ``cfg_addr`` and ``cfg_wdata`` (top)                               when a partition samples them (7.2)
+``set_multicycle_path 2 -setup`` and ``1 -hold`` from the  func    a copy takes the word two or more
+write buffer's 248 word bits to the copies' ``wd_in``              edges after the buffer last
+pins (top)                                                         changed, as proved (7.3)
 =========================================================  ======  ===================================
 
 The partition has one clock, so it has no crossing and no exception
 outside the test pins. No clock groups are used at either level, no false
-path lies inside one clock, and the one multicycle path is that of the
-configuration bus (7.2).
+path lies inside one clock, and the two multicycle paths are those of the
+configuration bus (7.2) and the instruction write word (7.3).
 
 7.1 Crossing bound
 ------------------
@@ -233,3 +236,26 @@ and the addressed partition's again (``sel_ready``), and holds each
 partition's read data from its ``cfg_ready`` until the next one
 (``bank_rdata``), so its state and read data take them two cycles after
 ``cfg_ready``. A bank register access takes two core cycles more for it.
+
+7.3 Instruction write word
+--------------------------
+
+The write buffer of ``instr_writer`` drives the 248 instruction bits of
+every copy's ``wd_in`` directly. A part write loads the buffer only while
+no copy is pending, and a register access decodes to a part write or to
+``INSTR_WRITE`` but never both, so the copies are still idle on the edge
+after any part load. A copy can then take the word no earlier than one
+edge after ``INSTR_WRITE`` sets the pending bits, two or more edges after
+the buffer last changed. Setup to the copies is therefore timed over two
+core periods and hold stays on the launch edge. The parity and index
+bits, which load with ``INSTR_WRITE``, keep one period.
+
+The property is proved for every reachable state by ``make
+prove-writer-word`` (SymbiYosys, k-induction at depth 40, on the top's
+RTL with the register crossing, the core release, the partitions'
+``cfg_ready`` and the copies' read requests left free, and the SRAMs as
+black boxes). Three altered copies of the RTL (a writer that loads parts
+while a copy is pending, a hub whose decodes overlap, a copy that writes
+without a pending bit) fail the proof in ``make
+prove-writer-word-selftest``. The exception applies in ``func`` only,
+since in ``shift`` the buffer moves with the chains.

@@ -316,3 +316,125 @@ edges on the channel).
      - medium
      - Open; no tree was built on the attempt.
      - \-
+
+5. Review of the copies in an east strip
+========================================
+
+The plan of Outline attempt 4 (copies 1 and 3 in an east strip, one write
+buffer with its word along the horizontal channel, the strips sized from
+the measured crossing) was reviewed against the budgets once, with its
+track, area, timing, clock and drop cases worked from the plan's first runs
+and their reports. The findings and what now covers each are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 35 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Status
+     - Covered by
+   * - P1
+     - No outline of the first runs routed: 24.3 um strips left 226 gcell
+       edges short of tracks after the tree, and runs that differ in one
+       setting scatter from a pass to hundreds of short edges, more than
+       the difference between outlines.
+     - high
+     - Fixed in part: with the return repeaters and a placement density of
+       0.50 the 24.3 um strips passed the first route in two placements
+       out of two (227 and 2,649 tracks over the adjusted capacity), and
+       22.95 and 22.14 um did not. Three placements were not run, and one
+       rebuild with the west pins in another form failed with 13 edges
+       short.
+     - runs/lihir_adm_outline_east.rst, runs 4m to 4q
+   * - P2
+     - The 13.4 um column between the upper copy and the partition carries
+       the write word up to ``wd_in`` and the read word up to the strip past
+       each other, 513 nets on about 783 raw vertical tracks, and the write
+       buffer's band there is 106% full.
+     - high
+     - Confirmed by run 4h (incremental route stopped at (50.2, 131.1) um).
+       Fixed: the upper copies are mirrored, so that read pins face the
+       strip and write pins the band, and the band stands between the two
+       copies across the strip's width.
+     - runs 4i to 4m; the chosen layout's route
+   * - P3
+     - The copies' clock lead misses 30 to 50 ps (19.3 to 35.5 ps at SS and
+       -1.2 to 19.7 ps at FF), and the E5 registers beside the copies fall
+       into no clock region, so they hang as scattered flops with up to 78
+       ps of lateness and 416.6 ps of clock slew.
+     - high
+     - Fixed in part: each copy strip has two clock regions of its own,
+       hung on the west column and the new east branches. The copies lead
+       by 29.3 to 33.5 ps at SS and 9.4 to 23.2 ps at FF after the tree,
+       as the flow's 30 ps target gives; the FF lead stays under 30 ps, as
+       in release 1.1.
+     - ``6_cts_clock_repaired.txt`` copy rows; sign-off clocks
+   * - P4
+     - The index, parity and pending bits cross about 400 um between the
+       buffer and the east copies in one cycle, and ``copy_pending[3]`` was
+       the worst endpoint of the tree stage's repair at -196.4 ps.
+     - high
+     - Covered by repair: the chosen layout's worst setup is +9.4 ps after
+       the post-route repair; no RTL change was made.
+     - sign-off setup
+   * - P5
+     - Hold buffers on the write word each drive both west copies, about
+       48 um apart; 70 of the tree stage's 71 slew misses were these cells.
+     - medium
+     - Open as a case; the sign-off electrical check judges the routed
+       layout.
+     - sign-off electrical
+   * - P6
+     - Nothing ties the SDC's write word pattern to the proven set: a
+       renamed or added buffer flop would leave the exception silently.
+     - low
+     - Fixed: the SDC stops unless the pattern finds 248 flops and 1,024
+       copy data pins. No altered netlist was run against it.
+     - every read of the SDC
+   * - P7
+     - The chip's VSS bump columns miss the copies at the die's edges by
+       up to 33 um, about 5 mV of the top's 15.75 mV share by estimate.
+     - medium
+     - Covered by the sign-off drop analysis of the routed layout.
+     - sign-off ir
+   * - P8
+     - The pin file that chip integration holds changes (``clk_core`` moves
+       from y = 101.28 to about 205 um), and the far-column return paths,
+       release 1.0's last setup misses, get no stated slack.
+     - medium
+     - Fixed: the pin file is written from the routed layout and the
+       integration notes give the new order; the returns are in the
+       sign-off setup figure.
+     - ``check-floorplan-lihir_adm`` (pins:file); sign-off setup
+   * - P9
+     - 170 of the 266 fixed write word repeaters sat on copy 3 during
+       global placement.
+     - medium
+     - Fixed: the repeaters' box ends at the east copies' halo (x 434.3 to
+       447.2 um in the chosen layout).
+     - ``4_gpl.def`` of the chosen layout
+   * - P10
+     - The channel keeps every rail stack, and its free tracks were counted
+       without the write word.
+     - low
+     - Checked: with the word in place the channel's guides use about 250
+       of its 641 horizontal tracks at x = 100 and 400 um.
+     - runs/lihir_adm_outline_east.rst, section 1
+   * - P11
+     - Figures of the plan did not match their sources: an all-layer count
+       called M7, 214 crossing write word nets where all 262 bits cross, and
+       107,585 um2 for 107,583.
+     - low
+     - Fixed in the run record.
+     - runs/lihir_adm_outline_east.rst
+   * - P12
+     - The two earlier cases: a partition low enough to widen needs h of at
+       least 84.3 um for the check macros, and attempt 3a was 462.78 by
+       231.39 um.
+     - low
+     - Confirmed. With two copy strips a wider, lower partition gives a
+       larger die (about 128,700 to 134,300 um2), so the partition is kept.
+     - this review's arithmetic; runs/lihir_adm_outline_aspect.rst

@@ -120,9 +120,9 @@ E2    accepted flag, bank, index, tag          client strip  request half of the
                                                              select per bank steered by the E1 grants,
                                                              and the route to the partition
 E3    accepted flag, bank, index, tag          client strip  none
-E4    copy address (index) sampled by the      west strip    index carried across the die to the
-      instruction copy                                       copy of the client
-E5    instruction word and parity flag,        west strip    copy access and the eight parity checks
+E4    copy address (index) sampled by the      copy strip    index carried from the client strip to
+      instruction copy                                       the copy of the client
+E5    instruction word and parity flag,        copy strip    copy access and the eight parity checks
       registered beside the copy
 E6    response register ``cN_rsp_*``           client strip  return select in three 2:1 selects;
                                                              instruction word carried across the die
@@ -568,52 +568,86 @@ core chains hold about 356 flops each.
 8.1 Regions
 -----------
 
-The die is a 2:1 rectangle of 493.02 by 246.51 um. The plan's 424.98 by
-212.49 um, with client strips of 10 um, did not route: the top's global
-route overflowed by more than 185,000 tracks, because M7 over each column
-and the strips' horizontal tracks are both short (Lihir-ADM design review,
-findings S4 and L2). The client strips are 100 rows (27 um) tall, which the
-floorplan script turns into this die by keeping the 2:1 ratio, and the
-west strip takes the width that is left. The regions are listed in the
-following table.
+The die is a 2:1 rectangle of 482.22 by 241.11 um (116,268 um2). Its
+height is the two client strips, the two partition rows and the horizontal
+channel, and its width is twice that. The partitions' two columns and the
+vertical channel take 384.5 um of the width, and a copy strip on each side
+takes the rest. For copy strips of width Wc, client strips of height s,
+partitions of w by h and channels of c, the die holds the partitions
+exactly when w = 2h + 2s + c/2 - Wc.
+
+Each size comes from a measured figure, as listed in the following table.
+
+===============  ================  ==================================================================
+Size             Value             Source
+===============  ================  ==================================================================
+partition        187.06 x 91.26    the signed-off partition of release 1.1, unchanged, because a
+                                   narrower and taller one leaves strips of about 12 um once the
+                                   copy strips are at their minimum
+channels         10.42 and 9.99    vertical at least 10 um on the 0.432 um column grid, horizontal
+                                   37 rows (limit 12 um)
+client strip     24.3 (90 rows)    the thinnest strip whose top global route, with the tree and
+                                   repair in place, ends with no gcell edge short of tracks in two
+                                   placements out of two; 22.95 um left 14,848 tracks over the
+                                   adjusted capacity, and 22.14 um failed (Outline attempt 4)
+copy strip       48.8 and 49.0     what the 2:1 width leaves; at least the copy, its halos and a
+                                   4 um column (39.41 um)
+===============  ================  ==================================================================
+
+The regions are listed in the following table.
 
 =============  =================  =================================================================
 Region         Size (um)          Contents
 =============  =================  =================================================================
-west strip     108.4 x 246.5      the four instruction copies stacked against the west edge with
-                                  their pins turned east (0 and 1 from the north, 2 and 3 from the
-                                  south) and their E5 registers beside them; the register block and
+west strip     48.8 x 241.1       copies 0 (above the horizontal channel, turned R180) and 2 (below
+                                  it, MY), pins facing the partitions and their E5 registers
+                                  beside them; the instruction write buffer in a 20 um band level
+                                  with the channel, between the two copies; the register block and
                                   the reset synchronizers; pins of the register port, clocks,
                                   resets and scan
-north strip    384.6 x 27         client 0 over the west column and client 1 over the east column:
+east strip     49.0 x 241.1       copies 1 (above the channel, MX) and 3 (below it, R0) with their
+                                  E5 registers; the write word's repeaters at the channel's east
+                                  end
+north strip    384.5 x 24.3       client 0 over the west column and client 1 over the east column:
                                   port, slot check and response registers; the return select in the
                                   20 rows next to the partitions, after a lane of 4 rows kept free
                                   for the partitions' pins; the request selects of banks 0 and 1
-south strip    384.6 x 27         clients 2 and 3, as in the north strip; the request selects of
+south strip    384.5 x 24.3       clients 2 and 3, as in the north strip; the request selects of
                                   banks 2 and 3
-partitions     187.0 x 91.26      ``u_bank0`` north-west and ``u_bank1`` north-east in R0,
+partitions     187.06 x 91.26     ``u_bank0`` north-west and ``u_bank1`` north-east in R0,
                                   ``u_bank2`` south-west and ``u_bank3`` south-east in MX, each pin
                                   edge facing its own strip
-channels       10 to 12 wide      between the columns and between the rows, for repeaters and
-                                  clock buffers only (limit 12 um)
+channels       10.42 / 9.99       between the columns and between the rows, for repeaters, clock
+                                  buffers and the write word (limit 12 um)
 =============  =================  =================================================================
 
-Every top-level pin is fixed by the committed pin file
-``constraints/lihir_adm_pins.csv`` (port, layer, edge, rectangle and
-status), which the floorplan reads and the floorplan check holds the layout
-to. Each client's 809 pins are on M5 along its half of the north or south
-edge, over its partition column, and each response pin stands over the
-response register that drives it, as placed in the routed layout of
-commit 7593f81 that the file was taken from. Bit order was the first plan,
-but the response registers of a client spread over both columns of its
-row, so in bit order the median distance along the edge from a response
-pin to its register was 83.0 um against 17.9 um in the file's order
-(Lihir-ADM integration notes, section 2). While the cells are placed, the
-client pins stand in bit order over their partition's return pins as
-placement anchors and return to the file afterwards, because the file's
-order, where a client's stretch of edge is full of pins, pulled the
-registers into it and overflowed global route (Pin file of the top, section 2).
-The west pins stand between the instruction copies.
+The upper copies are mirrored so that every copy's read data pins face its
+client strip and its write data, address and clock pins face the write
+buffer's band. Each copy's word then leaves towards its own strip without
+passing the write word, which runs along the horizontal channel from the
+buffer to 266 repeaters at the channel's east end and on to copies 1
+and 3. The buffer stays single. A second buffer in the east strip would
+take about 50 wires across the die in place of the word's 262, but the
+word then crosses the die in the channel, which the client strips' global
+route does not use (20 to 59 nets crossed the centre line there in the
+placed routes of Outline attempt 4), so it would not move the strips. Setup
+from the buffer's 248 word bits to the copies is timed over two periods,
+as proved (Lihir-ADM constraints, section 7.3). Each partition return output
+drives one repeater beside its pin, which feeds the four clients' selects.
+Without it, repair placed buffers along each return that zigzagged to 1.9
+times the pin-to-select distance at the 90th percentile.
+
+Every client pin is placed by the floorplan script from the data flow.
+Each client's 809 pins are on M5 along its half of the north or south
+edge, over its own partition: each 64-bit response word over the same word
+of the partition's return pins, the instruction word in eight groups
+between the words, and the request and status pins over the partition's
+request pins. The placer sees them there, with no other anchors. The west
+pins keep the order of the pin file ``constraints/lihir_adm_pins.csv`` in
+the longest stretch of the west edge that no copy covers. The pin file is
+written from the routed layout (``make pin-file-lihir_adm``), which the
+script then reproduces, and the floorplan check holds the layout to it. It
+is the hand-off pin order.
 
 8.2 Partition floorplan
 -----------------------
@@ -727,6 +761,12 @@ segments off the columns, and each M7 strap pair removed over the partition
 columns frees two tracks. The same count holds at the west column and at
 the south strip's edge.
 
+The estimates above are those of the first plan. In the layout of commit
+91ae04f, with copies on both sides, 2,973 nets cross the centre line in
+the placed global route: 1,991 in the two client strips, 237 (the write
+word) in the horizontal channel and 821 in the partition rows and the
+vertical channel (Outline attempt 4, section 1).
+
 9. Clocking
 ===========
 
@@ -735,10 +775,13 @@ clock buffers through the west strip to the north and south strips, and
 along each strip to its flops and to the two partition ``clk_core`` pins in
 the middle of the partitions' pin edges. The trunk is balanced against the
 partitions' insertion delay from their timing views, so that flops of both
-levels see the same latency. The instruction copies and the core side of the
-register crossing, in the west strip, take a branch of the same trunk.
+levels see the same latency. The west copies and the core side of the
+register crossing, in the west strip, take a branch of the same trunk. At
+the east end of each strip the trunk turns into the column between the east
+partitions and the east copies, down or up to the level of the east copy's
+clock pin, so that the east copies hang on the trunk as the west ones do.
 
-Each strip segment (the north and south strips in three columns, the west
+Each strip segment (the north and south strips in three columns, each copy
 strip in two halves) has a tree of its own for its flops and another for
 its clock gates, so that no tree branch crosses a partition. A clock gate
 whose registers lie in several segments is copied once for each segment.
@@ -835,9 +878,10 @@ In the client strips the rows' M2-to-M7 via stacks stand at every eighth
 strap pair only, 30.7 um apart per rail, because full stacks block the
 strips' horizontal layers. Each thinned stack keeps its M2-to-M3 via, and an
 M3 wire along each strap column ties those vias to the column's full stacks,
-so that no rail runs 30.7 um from its feed. On the layout of 7593f81 the
-cluster draws 327.9 mW in the full-load workload and drops 1.70% on VDD and
-1.61% on VSS (Closure of the top: static drop and last setup misses).
+so that no rail runs 30.7 um from its feed. On the layout of 91ae04f, with
+the copies on both sides, the cluster draws 326.8 mW in the full-load
+workload and drops 1.67% on VDD and 1.62% on VSS (sign-off run of that
+layout; 1.70% and 1.61% on the layout of release 1.1).
 
 11. Timing budgets
 ==================
@@ -865,10 +909,10 @@ E3 to E4               SRAM access (240), wire (40), five XOR2 levels   405     
 E4 to E5               correction and flags                             250       265       882
 E5 to E6, data         partition output (110), M7 up the column,        460       490       882
                        three 2:1 selects, M6 across (350)
-E3 to E4, index        index across the die to the copy, SRAM setup,    400       425       882
-                       40 ps early SRAM clock
+E3 to E4, index        index from the client strip to the copy, SRAM    400       425       882
+                       setup, 40 ps early SRAM clock
 E4 to E5, copy         copy access, eight 31-bit parity trees           430       455       882
-E5 to E6, instruction  instruction word across the die                  300       320       882
+E5 to E6, instruction  instruction word from the copy to its strip      300       320       882
 E6 to pin              response register to the output                  90        95        517
 =====================  ===============================================  ========  ========  ======
 

@@ -48,6 +48,8 @@ adm_bank   6404cb1     sign-off             +66.2     0         +5.2 FF    0    
 adm_bank   6404cb1     ECO sign-off         +34.7     0         +7.5 FF    0         0    16,798  adm_bank_grid_vias.rst
 lihir_adm  6404cb1     sign-off             +6.3      0         +17.1 FF   0         0    44,152  adm_bank_grid_vias.rst
 lihir_adm  6404cb1     ECO sign-off         +5.8      0         +15.5 FF   0         0    47,899  adm_bank_grid_vias.rst
+lihir_adm  see record  global route, 4m      -49.3     -61.9     \-         227       \-   \-      lihir_adm_outline_east.rst
+lihir_adm  91ae04f     sign-off             +11.9     0         +16.4 FF   0         0    40,921  lihir_adm_outline_east.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch

@@ -41,20 +41,20 @@ lihir_adm,bench_load_end_ns,19870
 lihir_adm,bench_load_start_ns,17112
 lihir_adm,bench_response_bits_per_cycle,3040
 lihir_adm,bench_scrub_sweep_cycles,3330
-lihir_adm,cell_area_um2,5579.59
-lihir_adm,core_area_um2,121268
-lihir_adm,die_area_um2,121534
-lihir_adm,excepted_endpoints,798
-lihir_adm,exceptions,11
-lihir_adm,hold_slack_ns,0.017052
+lihir_adm,cell_area_um2,5356.87
+lihir_adm,core_area_um2,116008
+lihir_adm,die_area_um2,116268
+lihir_adm,excepted_endpoints,2782
+lihir_adm,exceptions,13
+lihir_adm,hold_slack_ns,0.016446
 lihir_adm,max_delays_ns,14.909
 lihir_adm,multicycles,3
 lihir_adm,period_ns,0.909
-lihir_adm,power_mw,327.85
-lihir_adm,setup_slack_ns,0.006299
+lihir_adm,power_mw,326.757
+lihir_adm,setup_slack_ns,0.011917
 lihir_adm,synth_cells,20213
 lihir_adm,timed_endpoints,31452
-lihir_adm,wire_length_um,2.02159e+06
+lihir_adm,wire_length_um,1.89613e+06
 lihir_adm-eco,bench_cycles,22073
 lihir_adm-eco,bench_latency_cycles,7
 lihir_adm-eco,bench_load_end_ns,19870
