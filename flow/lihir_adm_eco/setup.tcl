@@ -37,6 +37,28 @@ proc bank_view {corner} {
     return [regsub {_ss\.lib$} $bank_lib "_$corner.lib"]
 }
 
+# The table puts OAI31xp67 in place of OAI31xp33. Placed flush to the
+# left of an SDFHx1, it left M2 end-of-line markers (Lef58EolKeepOut and
+# SpacingEndOfLine) at the flop's left edge in two places of the layout
+# of the copies-on-both-sides floorplan, which four rip-up rounds and a
+# rip-up of every net within 3 um of them did not clear. One site of
+# padding on its right side cleared both (0 violations in a trial on
+# the failed stage's database), so every stage's legalisation keeps it.
+proc pad_replacements {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match OAI31xp67_ASAP7_75t_* [$master getName]]} {
+                lappend masters [$master getName]
+            }
+        }
+    }
+    if {[llength $masters] == 0} {
+        error "eco: no OAI31xp67 master is read, so the padding can not be set"
+    }
+    set_placement_padding -masters $masters -right 1
+}
+
 proc read_stage {database} {
     global eco_manifest platform corner macros eco_table bank_lef
     read_eco_kit $eco_manifest $platform [list $corner] $macros
@@ -44,6 +66,7 @@ proc read_stage {database} {
     read_liberty [bank_view $corner]
     read_db $database
     bar_banned_cells $eco_table
+    pad_replacements
 }
 
 proc read_stage_corners {database} {
@@ -55,6 +78,7 @@ proc read_stage_corners {database} {
     }
     read_db $database
     bar_banned_cells $eco_table
+    pad_replacements
     report_worst_slack
 }
 
