@@ -59,13 +59,13 @@ LIHIR_ADM_ECO_COMMON := $(LIHIR_ADM_ECO_SETUP) flow/eco/lib.tcl $(wildcard flow/
 # The routed repair of the tune stage is the layout tool's own command
 LIHIR_ADM_ECO_TUNE := tools/eco_lihir_adm_tune.tcl
 
-LIHIR_ADM_ECO_STAGES := 1_patch 2_place 3_repair 3_route 4_repair 4_route 5_tune 6_tune final
+LIHIR_ADM_ECO_STAGES := 1_patch 2_place 3_repair 3_route 4_repair 4_route 5_tune 6_tune 7_skew final
 
 LIHIR_ADM_ECO_SUMMED := $(filter-out $(LIHIR_ADM_ECO_MANIFEST) $(LIHIR_ADM_ECO_BANK_LEF),$(LIHIR_ADM_ECO_COMMON)) \
                         $(ECO_TABLE) $(LIHIR_ADM_ECO_SDC) $(wildcard flow/eco/*.tcl) $(LIHIR_ADM_ECO_TUNE) \
                         $(wildcard $(LIHIR_ADM_ECO_SCRIPTS)/*.tcl) \
                         $(foreach stage,$(LIHIR_ADM_ECO_STAGES),$(LIHIR_ADM_ECO_OUT)/$(stage).odb) \
-                        $(foreach stage,2_place 3_route 4_route 5_tune 6_tune final,$(LIHIR_ADM_ECO_OUT)/$(stage).spef) \
+                        $(foreach stage,2_place 3_route 4_route 5_tune 6_tune 7_skew final,$(LIHIR_ADM_ECO_OUT)/$(stage).spef) \
                         $(LIHIR_ADM_ECO_OUT)/1_patch.v $(LIHIR_ADM_ECO_OUT)/final.def
 
 LIHIR_ADM_ECO_FROZEN_FILES := $(LIHIR_ADM_ECO_START) $(LIHIR_ADM_ECO_FROZEN)
@@ -171,9 +171,20 @@ endef
 $(eval $(call lihir_adm_eco_tune_rule,4_route,5_tune))
 $(eval $(call lihir_adm_eco_tune_rule,5_tune,6_tune))
 
-$(LIHIR_ADM_ECO_OUT)/final.odb: $(call lihir_adm_eco_inputs,$(LIHIR_ADM_ECO_OUT)/6_tune.odb flow/eco/final.tcl \
+# The kit's wire capacitance spreads the port registers' clock arrivals;
+# the early branches' buffers take slower masters
+$(LIHIR_ADM_ECO_OUT)/7_skew.odb: $(call lihir_adm_eco_inputs,$(LIHIR_ADM_ECO_OUT)/6_tune.odb \
+                                   $(LIHIR_ADM_ECO_OUT)/6_tune.spef $(LIHIR_ADM_ECO_SDC) \
+                                   $(filter-out %_tt.lib,$(LIHIR_ADM_ECO_BANK_LIBS)) \
+                                   $(LIHIR_ADM_ECO_SCRIPTS)/skew.tcl)
+	$(call run_lihir_adm_eco,$(LIHIR_ADM_ECO_SCRIPTS)/skew.tcl,7_skew,SKEW_FROM=6_tune SKEW_STAGE=7_skew)
+	@cat $(LIHIR_ADM_ECO_OUT)/reports/7_skew_ports.txt $(LIHIR_ADM_ECO_OUT)/reports/7_skew_violations.txt
+
+$(LIHIR_ADM_ECO_OUT)/7_skew.spef: $(LIHIR_ADM_ECO_OUT)/7_skew.odb
+
+$(LIHIR_ADM_ECO_OUT)/final.odb: $(call lihir_adm_eco_inputs,$(LIHIR_ADM_ECO_OUT)/7_skew.odb flow/eco/final.tcl \
                                   $(LIHIR_ADM_ECO_SCRIPTS)/final.tcl)
-	$(call run_lihir_adm_eco,$(LIHIR_ADM_ECO_SCRIPTS)/final.tcl,final,FINAL_FROM=6_tune)
+	$(call run_lihir_adm_eco,$(LIHIR_ADM_ECO_SCRIPTS)/final.tcl,final,FINAL_FROM=7_skew)
 	@cat $(LIHIR_ADM_ECO_OUT)/reports/final_figures.txt
 
 $(LIHIR_ADM_ECO_OUT)/final.def $(LIHIR_ADM_ECO_OUT)/final.v $(LIHIR_ADM_ECO_OUT)/final.spef: $(LIHIR_ADM_ECO_OUT)/final.odb

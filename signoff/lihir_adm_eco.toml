@@ -45,11 +45,16 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 # function that exists only at xp33, which is no sizing change. The
 # patched netlist is proved equal to the frozen one register by register
 # (make eco-equiv-lihir_adm), and equiv proves the final netlist against
-# the frozen synthesized one. The clock tree is kept as built.
+# the frozen synthesized one. The clock tree keeps its cells, places
+# and sinks, but three root buffers of gated response branches take a
+# slower master in place (make eco-lihir_adm, stage 7_skew): the kit's
+# wire capacitance left their port registers up to 52.4 ps before the
+# mean at SS, over the 45.45 ps limit.
 [frozen]
 start  = "build/lihir_adm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the kit update bans cells whose functions exist only at xp33; eco/decompose.txt replaces each by two legal cells, proved equal to the frozen netlist before repair"
+except = ["clkbuf_0__08822_", "clkbuf_0__08842__north0", "clkbuf_0__08882__north0"]
+reason = "the kit update bans cells whose functions exist only at xp33; eco/decompose.txt replaces each by two legal cells, proved equal to the frozen netlist before repair. The excepted clock buffers are resized in place (same places, inputs and sinks) because the kit's 10% wire capacitance spread the port registers' clock arrivals beyond 5% of the period"
 
 # ---------------------------------------------------------------------
 # Modes
