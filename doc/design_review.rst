@@ -343,12 +343,14 @@ following table.
        the difference between outlines.
      - high
      - Fixed in part: with the return repeaters and a placement density of
-       0.50 the 24.3 um strips passed the first route in two placements
-       out of two (227 and 2,649 tracks over the adjusted capacity), and
-       22.95 and 22.14 um did not. Three placements were not run, and one
-       rebuild with the west pins in another form failed with 13 edges
-       short.
-     - runs/lihir_adm_outline_east.rst, runs 4m to 4q
+       0.50 the 24.3 um strips passed the first route with placement seeds
+       1 and 2 (227 and 2,649 tracks over the adjusted capacity), and
+       22.95 and 22.14 um did not. The third placement (seed 3) left 43
+       edges short of tracks (1,538 tracks over), and one rebuild with the
+       west pins in another form failed with 13 edges short: the chosen
+       outline passes in two placements of three, and the committed layout
+       is one that passed. Stays open as a weakness of the outline.
+     - runs/lihir_adm_outline_east.rst, runs 4m to 4r
    * - P2
      - The 13.4 um column between the upper copy and the partition carries
        the write word up to ``wd_in`` and the read word up to the strip past

@@ -588,7 +588,8 @@ channels         10.42 and 9.99    vertical at least 10 um on the 0.432 um colum
                                    37 rows (limit 12 um)
 client strip     24.3 (90 rows)    the thinnest strip whose top global route, with the tree and
                                    repair in place, ends with no gcell edge short of tracks in two
-                                   placements out of two; 22.95 um left 14,848 tracks over the
+                                   placements of three (seed 3 left 43 edges short); 22.95 um
+                                   left 14,848 tracks over the
                                    adjusted capacity, and 22.14 um failed (Outline attempt 4)
 copy strip       48.8 and 49.0     what the 2:1 width leaves; at least the copy, its halos and a
                                    4 um column (39.41 um)
@@ -1114,7 +1115,11 @@ The ECO starts from the signed-off frozen databases of each level and keeps
 the outline, pins, macros and partition ports fixed. It replaces every
 banned instance by the table, proves the patched netlist equal to the frozen
 one, re-times at the new capacitance, repairs timing by sizing and buffering,
-places the added cells and routes incrementally. The partitions are done
+places the added cells and routes incrementally. At the top, a last stage
+gives the root buffer of any clock branch whose port registers the new
+capacitance leaves more than 36 ps (flow timing, SS) before the port
+registers' mean a slower master in the same place, because the limit on
+that spread is 5% of the period. The partitions are done
 first, and the top then takes their ECO abstracts and timing views. The ECO
 has its own sign-off configuration with the same limits and must show no
 banned cell in the netlist or the GDS at either level. The frozen design

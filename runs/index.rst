@@ -50,6 +50,9 @@ lihir_adm  6404cb1     sign-off             +6.3      0         +17.1 FF   0    
 lihir_adm  6404cb1     ECO sign-off         +5.8      0         +15.5 FF   0         0    47,899  adm_bank_grid_vias.rst
 lihir_adm  see record  global route, 4m      -49.3     -61.9     \-         227       \-   \-      lihir_adm_outline_east.rst
 lihir_adm  91ae04f     sign-off             +11.9     0         +16.4 FF   0         0    40,921  lihir_adm_outline_east.rst
+lihir_adm  see record  global route, 4r      \-        \-        \-         1,538     \-   \-      lihir_adm_outline_east.rst
+lihir_adm  5795265     ECO SO, clocks fail  +16.4     0         +16.6 FF   0         0    43,158  lihir_adm_outline_east.rst
+lihir_adm  2d6699a     ECO sign-off         +16.4     0         +16.6 FF   0         0    43,158  lihir_adm_outline_east.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
 
 The top's global-route runs a to d of the congestion record used scratch

@@ -20,6 +20,11 @@ those after them ran (the earlier stages were up to date by content),
 and from one whole sign-off run of ``signoff/lihir_adm_eco.toml`` on that
 layout with ``--record``.
 
+This record covers the outline of releases 1.0 and 1.1. The ECO of the
+floorplan with instruction copies on both sides, with its placement
+padding and the port-register clock stage ``7_skew``, is recorded in
+section 5 of ``lihir_adm_outline_east.rst``.
+
 The stages are those of the partition ECO, with the top's own repair,
 route, tune and final scripts: patch, equivalence, placement and route
 of the patch, two rounds of repair and route, two rounds of routed

@@ -61,17 +61,17 @@ lihir_adm-eco,bench_load_end_ns,19870
 lihir_adm-eco,bench_load_start_ns,17112
 lihir_adm-eco,bench_response_bits_per_cycle,3040
 lihir_adm-eco,bench_scrub_sweep_cycles,3330
-lihir_adm-eco,cell_area_um2,5848.46
-lihir_adm-eco,core_area_um2,121268
-lihir_adm-eco,die_area_um2,121534
-lihir_adm-eco,excepted_endpoints,798
-lihir_adm-eco,exceptions,11
-lihir_adm-eco,hold_slack_ns,0.015493
+lihir_adm-eco,cell_area_um2,5512
+lihir_adm-eco,core_area_um2,116008
+lihir_adm-eco,die_area_um2,116268
+lihir_adm-eco,excepted_endpoints,2782
+lihir_adm-eco,exceptions,13
+lihir_adm-eco,hold_slack_ns,0.016552
 lihir_adm-eco,max_delays_ns,14.909
 lihir_adm-eco,multicycles,3
 lihir_adm-eco,period_ns,0.909
-lihir_adm-eco,power_mw,328.776
-lihir_adm-eco,setup_slack_ns,0.005838
+lihir_adm-eco,power_mw,327.475
+lihir_adm-eco,setup_slack_ns,0.016429
 lihir_adm-eco,synth_cells,20213
 lihir_adm-eco,timed_endpoints,31452
-lihir_adm-eco,wire_length_um,2.01207e+06
+lihir_adm-eco,wire_length_um,1.8712e+06
