@@ -376,3 +376,129 @@ The normal verdicts are those of whole runs on the working build of
 run, after the partition ECO's report at the path that its configuration
 names had been made on the new GDS). This run agrees with them: each
 failed item is a row of ``signoff/pending``.
+
+6. Release run of 1.2 at 7151e4a
+================================
+
+A clone of commit 2d6699a was made beside the project's locked limits,
+with an empty build folder and an empty home folder. It built every
+layout (``make routed-adm_bank``, ``routed-lihir_adm``, ``eco-adm_bank``,
+``eco-lihir_adm``: 117 s, 1,635 s, 226 s and 2,156 s, all exit 0), was
+brought to commit 7151e4a, whose changes from 2d6699a are in documents,
+run records, the record figures of ``runs/signoff.csv`` and the pending
+list, and ran ``make signoff SIGNOFF_FLAGS=--release`` (6,084 s, exit
+2) and ``make handoff`` (33 s, exit 0). The
+sign-off runs held a lock, so no other whole run was made on the machine
+meanwhile.
+
+6.1 Layouts
+-----------
+
+The release build equals the working build on which the normal-bar runs
+were made, to the byte: the DEF, netlist, SPEF and GDS of the partition
+and its ECO, and the DEF, netlist, GDS and ``final.odb`` of the frozen top
+and of the top ECO, with the ECO's SPEF. The partition's layouts are those
+of release 1.1. The frozen top's layout is that of commit 91ae04f, since
+no input of its stages changed after it.
+
+6.2 Verdicts
+------------
+
+The steps of ``make signoff`` and their results are listed in the
+following table.
+
+=================================  ===============================================================
+Step                               Result
+=================================  ===============================================================
+prove-writer-word                  PASS (k-induction, depth 40; cover reached)
+layout-adm_bank                    pass (floorplan check: 0 rules failed)
+check-lone-vias-adm_bank           PASS, the split-pad via alone has no marker
+check-lone-vias-selftest           pass (the generator's 96 nm pad breaks M4.W.3)
+layout-lihir_adm                   pass (floorplan check: 0 rules failed, ``pins:file`` among them)
+check-pin-file-selftest            pass (the pin moved by one track fails ``pins:file``)
+signoff-adm_bank (--release)       SIGNOFF PASS adm_bank: 29 passed; not applicable: frozen,
+                                   antenna, rebuilt, levels, faults
+signoff-lihir_adm (--release)      SIGNOFF FAIL lihir_adm: 29 passed; failed: goals; not
+                                   applicable: frozen, antenna, rebuilt, faults
+check-lone-vias-lihir_adm          PASS, the copies' split-pad via alone has no judged marker
+                                   (7,320 placed)
+check-lone-vias-selftest-          pass (the joined pad fails on M4.W.3)
+lihir_adm
+flat-timing-lihir_adm              PASS (func SS +16.4 ps, FF hold +11.0 ps; shift SS +7,018.6 ps)
+checks                             pass (scan flush of 12 and 64 chains, reset checks at RTL and
+                                   netlist, clock-gate edge check and its selftest, SLVT 0.44% and
+                                   23.22%, selftests)
+kit-update-check                   pass
+signoff-adm_bank-eco (--release)   SIGNOFF PASS adm_bank-eco: 30 passed; not applicable: antenna,
+                                   rebuilt, levels, faults
+check-macros-kept-adm_bank         PASS, 10 of 10 macros kept
+check-macros-kept-selftest         pass, 31 of 31 cases
+check-lone-vias-adm_bank-eco       PASS, the split-pad via alone has no marker
+eco-banned-adm_bank                PASS, no banned master in netlist, DEF or GDS
+vt-share-eco-adm_bank              PASS, 0.44%
+signoff-lihir_adm-eco (--release)  SIGNOFF FAIL lihir_adm-eco: 30 passed; failed: goals; not
+                                   applicable: antenna, rebuilt, faults
+check-lone-vias-lihir_adm-eco      PASS, the copies' split-pad via alone has no judged marker
+check-macros-kept-lihir_adm        PASS, 8 of 8 macros kept
+eco-banned-lihir_adm               PASS, no banned master in netlist, DEF or GDS
+vt-share-eco-lihir_adm             PASS, 22.03%
+flat-timing-eco-lihir_adm          PASS (func SS +23.0 ps, FF hold +11.2 ps; shift SS +6,973.5 ps)
+check-reserved-tracks-lihir_adm    PASS, 0 of 68,536 M7 wires on reserved tracks
+check-reserved-tracks-eco-         PASS, 0 of 71,538
+lihir_adm
+check-reserved-tracks-selftest     pass (the moved wire fails)
+return-routes-lihir_adm            ratio median 1.34, p90 1.64 (2,088 bits)
+return-routes-lihir_adm-eco        ratio median 1.31, p90 1.61 (2,088 bits)
+=================================  ===============================================================
+
+The target ended ``make signoff: failed: signoff-lihir_adm
+signoff-lihir_adm-eco``. The two top runs fail on exactly the items
+that ``signoff/pending`` lists under ``lihir_adm:goals:die_area_um2`` and
+``lihir_adm-eco:goals:die_area_um2`` (die area 116,268 um2), since the
+release bars accept no open row. Their DRC passes with no judged marker
+(144,075 and 150,867 stock markers, which the sign-off lists and does not
+judge). The lock check passes in each run, as the clone stands beside the
+locked limits. ``make handoff`` wrote the views of both forms at both
+levels, with the new pin order in both forms.
+
+6.3 Comparison with the README
+------------------------------
+
+Each run's record check compared its main figures with
+``runs/signoff.csv`` and passed (20, 22, 20 and 22 figures). The README's
+tables were compared figure by figure with the four reports of this run
+and the make steps. The setup, hold and shift slack, port skew, clock
+slew, drop, DRC, cell and bench figures equal those of the normal-bar
+runs on the same layouts: the frozen top +11.9 ps, +16.4 ps, +7,150 ps,
+45.2 ps, 21.3 ps, 1.67% and 1.62%, 40,921 cells; the top ECO +16.4 ps,
++16.6 ps, +7,101 ps, 42.7 ps, 23.1 ps, 1.67% and 1.62%, 43,158 cells; the
+partition and its ECO as in release 1.1. The own checks' figures (flat
+timing, SLVT share, M7 reservation, return ratios) equal those in the
+README and in ``runs/lihir_adm_outline_east.rst``. Figures that the run
+does not measure (scan chain lengths, channels) come from the layout
+steps, whose DEFs are those of the normal-bar runs.
+
+6.4 Release verdicts
+--------------------
+
+Release 1.2 is declared with the die-area row of both forms of the top
+as its listed miss. The verdict of each configuration under both bars is
+listed in the following table.
+
+=================  =====================================  ==========================================
+Configuration      Normal bars                            Release bars (this run)
+=================  =====================================  ==========================================
+``adm_bank``       SIGNOFF PASS, 29 checks                SIGNOFF PASS, 29 checks
+``adm_bank-eco``   SIGNOFF PASS, 30 checks                SIGNOFF PASS, 30 checks
+``lihir_adm``      SIGNOFF OPEN: goals, 29 checks         SIGNOFF FAIL: goals, 29 checks passed
+                   passed
+``lihir_adm-eco``  SIGNOFF OPEN: goals, 30 checks         SIGNOFF FAIL: goals, 30 checks passed
+                   passed
+=================  =====================================  ==========================================
+
+The normal verdicts of the partition and its ECO are those of release
+1.1, whose layouts these are. Those of the top are the whole runs on the
+layouts of 91ae04f (frozen) and 2d6699a (ECO), which this run's build
+equals to the byte (``runs/lihir_adm_outline_east.rst``, sections 4 and
+5). This run agrees with them: each failed item is a row of
+``signoff/pending``.
