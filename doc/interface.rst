@@ -36,20 +36,22 @@ order.
 --------------
 
 Core reset clears the client pipelines, the slot counter, the active and
-shadow slot tables, the drop counters, the instruction write buffer and its
-flags, and in every bank the staging buffer, the scrubber, the written mask,
-the error-injection registers and the counters. Responses in flight are lost.
-SRAM contents are kept.
+shadow slot tables, the drop counters, the instruction fill and its flags,
+and in every bank the staging buffer, the scrubber, the written mask, the
+error-injection registers and the counters. Responses in flight are lost.
+SRAM contents are kept. An instruction write that some copies have not
+taken when core reset begins is completed in those copies before the
+pending flags clear, so after the reset every copy holds the same word at
+every index and INSTR_STATUS[3:0] reads 0.
 
 All core-domain logic leaves reset on one ``clk_core`` edge. ``cN_ready``
 rises on that edge, together with ``cN_slot`` = 0, so the first request that
 can be accepted is the one sampled at the next edge, in slot 0. ``cN_ready``
 falls no later than three ``clk_core`` cycles after ``rst_core_n`` falls, and
 a request sampled while ``cN_ready`` is low is ignored: it gives no response
-and is not counted as a drop. Note that no SRAM is written during core reset,
-because the reset of every write request path is synchronous and taken
-through two plain flops after the reset synchronizer, so a write is either
-completed at its address or not done.
+and is not counted as a drop. No SRAM is written from the sixth ``clk_core``
+edge after ``rst_core_n`` falls until the core leaves reset, and a write
+before then is completed at its address.
 
 1.2 Register reset
 ------------------
@@ -255,7 +257,8 @@ sets bit 9, when the fill is broken or incomplete or a copy is pending;
 otherwise the buffer is taken with eight parity bits formed from the whole
 word and XORed with INSTR_INJECT, all four copies become pending, and the
 fill ends (the next fill starts again at part 0). A write to part 0 always
-starts a new fill and clears the broken mark. Core reset discards the fill.
+starts a new fill and clears the broken mark. Core reset discards the fill
+and completes a pending write in every copy (section 1.1).
 
 Each copy takes the pending word at the given index in a cycle in which its
 client has no accepted request to read it, so the four copies may take the

@@ -458,6 +458,7 @@ Event                                                  Assertion  Release
 synchronizer output                                    at once    2 or 3
 two plain flops                                        2          4 or 5
 top logic in reset, ``cN_ready`` low                   3          7 or 8
+instruction copies in reset                            4          7 or 8
 partition pin flop, two partition flops                5          7 or 8
 every core flop holds its reset value                  6          \-
 =====================================================  =========  ========
@@ -470,12 +471,23 @@ leaves it on the fourth or fifth edge after the pin rises.
 --------------
 
 Core reset alone clears the client pipelines, the slot counter and tables,
-the drop counters, the instruction write buffer, and in every bank the
+the drop counters, the instruction fill and its flags, and in every bank the
 staging buffer, scrubber, written mask, injection registers and counters.
 Responses in flight are lost and SRAM contents are kept. No SRAM is written
-in reset, because every write request path is cleared synchronously. The
-register block keeps its state, shows the core in reset, holds new accesses
-to core registers and ends an access in flight (section 5.5).
+from the sixth ``clk_core`` edge after the pin falls until the core leaves
+reset, because every write request path is cleared synchronously, and a
+write before then is completed at its address. The register block keeps
+its state, shows the core in reset, holds new accesses to core registers
+and ends an access in flight (section 5.5).
+
+An instruction write that some copies have not taken is completed in them
+as the reset takes hold. Each client pipeline clears its E3 read valid on
+the first edge that sees the release level low, one edge ahead of its own
+reset, and each copy enters reset one edge after the other top units, so
+every copy has a cycle without a read in which it takes the pending word.
+The writer clears its pending flags on that edge. Every copy therefore holds
+the same word at every index after the reset, and the pending flags start
+from their reset value, also after power-up.
 
 6.3 Register reset
 ------------------

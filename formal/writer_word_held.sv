@@ -19,17 +19,18 @@ module writer_word_held (
     // ---------------------------------------------------------------
 
     // Every design register starts unknown, so release_n is held low in
-    // the first cycle and each check waits for the edges it needs.
+    // the first two cycles, which a copy needs to enter reset, and each
+    // check waits for the edges it needs.
     logic [1:0] age = 2'd0;
 
     always_ff @(posedge clk) begin
-        if (age < 2'd2) begin
+        if (age < 2'd3) begin
             age <= age + 2'd1;
         end
     end
 
     always_comb begin
-        if (age == 2'd0) begin
+        if (age < 2'd2) begin
             assume (!release_n);
         end
     end
@@ -61,9 +62,9 @@ module writer_word_held (
     // ---------------------------------------------------------------
 
     // The first cycle's pending bits are unknown and harmless, because
-    // every copy is still in reset in the second cycle
+    // every copy is in reset in the third cycle
     always_comb begin
-        if (age == 2'd2) begin
+        if (age >= 2'd2) begin
             pending_clear: assert (!part_taken_last || copy_pending == 4'd0);
         end
     end
@@ -77,7 +78,7 @@ module writer_word_held (
     // This is the two-period setup path of the constraints.
     for (genvar copy = 0; copy < 4; copy++) begin : g_copy
         always_comb begin
-            if (age != 2'd0 && sram_write[copy]) begin
+            if (age >= 2'd2 && sram_write[copy]) begin
                 no_load_before: assert (!part_taken_last);
                 data_held:      assert (sram_data[copy] == buffer_last);
             end
@@ -90,7 +91,7 @@ module writer_word_held (
 
     // Both sides of the checks occur, so none of them holds vacuously
     always_comb begin
-        if (age == 2'd2) begin
+        if (age >= 2'd2) begin
             part_loaded: cover (part_taken_last);
             copy_written: cover (|sram_write);
         end

@@ -34,6 +34,10 @@ package lihir_adm_model_pkg;
   localparam int SLOT_MARGIN  = 4;
   localparam int CROSS_MARGIN = 8;
 
+  // clk_core edges from the fall of rst_core_n until every core flop
+  // holds its reset value
+  localparam int RESET_EDGES  = 6;
+
   typedef bit [511:0] row_t;
   typedef bit [575:0] row_mask_t;
   typedef bit [71:0]  cw_mask_t;
@@ -866,7 +870,13 @@ package lihir_adm_model_pkg;
       if (pending_version.forced_at > t + 1) pending_version.forced_at = t + 1;
     endfunction
 
-    function void core_reset();
+    // A pending write is completed in the copy before its flag clears.
+    // Only a write taken before sure_before is known to be in the core,
+    // so a write cut by the reset stays possible and nothing more.
+    function void core_reset(int cycle, int sure_before);
+      if (pending && pending_req < sure_before && pending_version.forced_at > cycle + RESET_EDGES) begin
+        pending_version.forced_at = cycle + RESET_EDGES;
+      end
       pending = 1'b0;
       pending_ack = NEVER;
       done_by = NEVER;
@@ -1006,13 +1016,13 @@ package lihir_adm_model_pkg;
       aborted_unknown = 1'b0;
       maybe_taken = null;
       swap_done_cycle = -NEVER;
-      core_reset_state(0);
+      core_reset_state(0, NEVER);
     endfunction
 
     // ---------------------------------------------------------------
     // Reset
     // ---------------------------------------------------------------
-    function void core_reset_state(int cycle);
+    function void core_reset_state(int cycle, int sure_before);
       for (int s = 0; s < SLOTS; s++) begin
         shadow[s] = default_entry(s);
         active[s] = default_entry(s);
@@ -1031,20 +1041,23 @@ package lihir_adm_model_pkg;
       part_refused  = 1'b0;
       write_refused = 1'b0;
       instr_inject  = '0;
-      foreach (copies[c]) copies[c].core_reset();
+      foreach (copies[c]) copies[c].core_reset(cycle, sure_before);
       foreach (banks[b]) banks[b].core_reset(cycle);
     endfunction
 
     // An access in flight may have been taken just before the reset: its
     // SRAM writes stay possible, everything else is cleared.
     function void core_reset(int cycle, reg_access inflight);
+      int sure_before;
       epoch++;
       if (inflight == null) inflight = maybe_taken;
+      sure_before = NEVER;
       if (inflight != null && inflight.we && inflight.is_core_domain()) begin
         apply_write(inflight.addr, inflight.wdata, inflight.req_cycle, cycle);
+        if (inflight.addr == 16'h0208) sure_before = inflight.req_cycle;
       end
       maybe_taken = null;
-      core_reset_state(cycle);
+      core_reset_state(cycle, sure_before);
     endfunction
 
     // The core may or may not have taken the access cut by a register

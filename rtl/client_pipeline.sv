@@ -45,7 +45,10 @@ module client_pipeline #(
             e5_valid <= 1'b0;
         end else begin
             e2_valid <= e1_valid;
-            e3_valid <= e2_valid;
+            // Cleared on the first edge that sees release_n low, one edge
+            // ahead of this unit's reset, so that every instruction copy
+            // has a cycle free of reads before its own reset (imem_copy)
+            e3_valid <= e2_valid & release_n;
             e4_valid <= e3_valid;
             e5_valid <= e4_valid;
         end

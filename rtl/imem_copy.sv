@@ -19,10 +19,16 @@ module imem_copy (
     output logic         parity_error
 );
 
+    // The copy enters reset one edge after the other units and leaves it
+    // with them. The client pipeline sends no read in the cycle before
+    // (e3_valid clears on the first edge with release_n low), so a pending
+    // write is taken then, on the edge at which the writer clears its flags.
+    logic reset_early_n;
     logic reset_n;
 
     always_ff @(posedge clk) begin
-        reset_n <= release_n;
+        reset_early_n <= release_n;
+        reset_n       <= release_n | reset_early_n;
     end
 
     // ---------------------------------------------------------------

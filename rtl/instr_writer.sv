@@ -153,7 +153,8 @@ module instr_writer (
     // ---------------------------------------------------------------
 
     // A new word is taken only with no copy pending, so set and clear
-    // never meet
+    // never meet. The flags clear one edge into core reset, on the edge at
+    // which every pending copy takes the word (imem_copy).
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             copy_pending <= 4'd0;
