@@ -5,9 +5,11 @@
 # ---------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------
-# Sign-off names the mode and holds the test pins by case analysis. The
-# flow's own runs take func with scan_en free, so that a clock gate still
-# passes the clock and the shift paths behind it get hold repair.
+# Sign-off names the mode. In func it holds scan_en at 0; in shift, the
+# test mode at 10 ns, scan_en is free, so that the shift paths, the
+# capture paths and the paths from scan_en to every SE pin are all timed.
+# The flow's own runs take func with scan_en free, so that a clock gate
+# still passes the clock and the shift paths behind it get hold repair.
 set sdc_mode    func
 set sdc_signoff 0
 if {[info exists ::SIGNOFF_MODE]} {
@@ -69,16 +71,19 @@ if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
 # Test pins
 # ---------------------------------------------------------------------
 if {$sdc_signoff} {
-    # scan_en selects the mode: 0 for functional capture, 1 for shift.
-    set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
-    if {$sdc_mode eq "shift"} {
-        # Both resets stay inactive while the chains shift.
+    if {$sdc_mode eq "func"} {
+        # Functional capture: the scan flops take D, the gates their enable.
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        # Test mode: scan_en stays free, so both of its values and its own
+        # paths to the SE pins are timed. Both resets stay inactive.
         set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
     }
 } else {
     # The flow's func runs leave scan_en free for hold repair of the shift
-    # paths. Their setup belongs to the shift mode and its 10 ns clock,
-    # where sign-off times it, so the flow does not repair it at 909 ps.
+    # paths. Their setup, and the setup from scan_en to the SE pins, toggle
+    # only in test at 10 ns, where the shift mode of sign-off times them
+    # with scan_en free, so the flow does not repair them at 909 ps.
     set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
     set_false_path -setup -to   [get_ports {scan_out[*]}]
 }

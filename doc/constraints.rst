@@ -26,17 +26,25 @@ Mode        Periods         ``scan_en``       Resets
 ==========  ==============  ================  ======================================
 flow        functional      free              free
 func        functional      0 (case)          free, timed for recovery and removal
-shift       10000 ps        1 (case)          1 (case)
+shift       10000 ps        free              1 (case)
 ==========  ==============  ================  ======================================
+
+The shift mode is the test mode at 10 ns. It leaves ``scan_en`` free, so
+both of its values are timed, the shift paths and the capture paths, and
+so are the paths from ``scan_en`` to the SE pin of every scan flop and
+clock gate, for setup and hold. At the top ``scan_en`` also has an input
+delay on ``clk_reg`` in this mode (``constraints/lihir_adm_scan.sdc``), so
+that the SE pins of chain 63 are timed against their own clock rather
+than as a crossing.
 
 The flow leaves ``scan_en`` free because a clock gate whose SE input is
 held at 1 passes no clock edge in the timer. With the enable held, the
 flow would leave every register behind a clock gate untimed in shift and
-repair none of its hold paths, while sign-off times them. The flow's mode
-also takes setup from ``scan_en`` and ``scan_in`` and to ``scan_out`` out of
-the 909 ps clock, because those paths toggle only while the chains shift,
-at 10 ns, where the shift mode of sign-off times their setup. Repaired at
-909 ps, they had taken long buffer chains across the top.
+repair none of its hold paths. The flow's mode also takes setup from
+``scan_en`` and ``scan_in`` and to ``scan_out`` out of the 909 ps clock,
+because those paths toggle only in test, at 10 ns, where the shift mode of
+sign-off times their setup. Repaired at 909 ps, they had taken long buffer
+chains across the top.
 
 2. Clocks
 =========
@@ -102,8 +110,9 @@ Resets, scan pins and every port in ``shift`` get 20% of their clock's
 period. Chain 63 belongs to the register clock, the other chains to the
 core clock. ``scan_en`` is given the core clock alone, since each input
 has one clock. Its paths to ``clk_reg`` registers are then crossings and
-fall under the bound of section 7. In sign-off modes ``scan_en`` is
-constant, so these paths exist only in the flow's mode.
+fall under the bound of section 7, except in ``shift``, where
+``scan_en`` is given ``clk_reg`` as well (section 1). In ``func``
+``scan_en`` is constant.
 
 The resets enter reset synchronizers with asynchronous assertion. Their
 input delays make the recovery and removal checks at the synchronizer
@@ -163,7 +172,6 @@ reason. The constraint files carry the same reason right above each one.
 Exception                                                  Modes   Reason
 =========================================================  ======  ===================================
 ``set_case_analysis 0`` on ``scan_en``                     func    functional capture
-``set_case_analysis 1`` on ``scan_en``                     shift   the chains shift
 ``set_case_analysis 1`` on the resets                      shift   resets stay inactive while the
                                                                    chains shift
 ``set_max_delay -ignore_clock_latency``, both ways (top)   all     crossings of the register port
@@ -174,8 +182,9 @@ Exception                                                  Modes   Reason
 ``rst_core_n`` to ``clk_reg`` (top)                                synchronizer resolves the release;
                                                                    the port's budget counts from
                                                                    ``clk_core``, unrelated to ``clk_reg``
-``set_false_path -setup`` from ``scan_en``, ``scan_in``    flow    toggle only in shift, where
-and to ``scan_out`` (top)                                          sign-off times them at 10 ns
+``set_false_path -setup`` from ``scan_en``, ``scan_in``    flow    toggle only in test, where the
+and to ``scan_out`` (top)                                          shift mode of sign-off times them
+                                                                   at 10 ns with ``scan_en`` free
 ``set_multicycle_path 2 -setup`` and ``1 -hold`` from the  func    the fields hold from the edge that
 hub's held access fields to the partitions' ``cfg_we``,            loads them until two edges later,
 ``cfg_addr`` and ``cfg_wdata`` (top)                               when a partition samples them (7.2)
