@@ -58,11 +58,12 @@ before then is completed at its address.
 
 Register reset clears the register block and the register side of the
 crossing, and ends any access that is in progress without an acknowledge.
+An access about to finish can still raise ``reg_ack`` at the first or second
+``clk_reg`` edge after ``rst_reg_n`` falls, and that access is done.
 ``reg_ack`` and ``reg_rdata`` are 0 no later than three ``clk_reg`` cycles
-after ``rst_reg_n`` falls. The host must hold ``reg_req`` low while
-``rst_reg_n`` is low. It may lower ``reg_req`` in any cycle of the reset, the
-last one included, and may raise it again in the first ``clk_reg`` cycle
-after ``rst_reg_n`` rises. The port leaves reset four or five edges after the
+after ``rst_reg_n`` falls. The host lowers ``reg_req`` during the reset, at
+the latest in its last ``clk_reg`` cycle, and may raise it again in the
+first ``clk_reg`` cycle after ``rst_reg_n`` rises. The port leaves reset four or five edges after the
 pin and takes such an access at its first edge out of reset. The port takes
 an access only after it has sampled ``reg_req`` low since the last access it
 took, and it keeps sampling during the reset, so a request that the port
@@ -133,7 +134,9 @@ and instruction arrive per cycle at full load.
 
 While ``cN_rsp_valid`` is 0, ``cN_rsp_data``, ``cN_rsp_instr``,
 ``cN_rsp_tag`` and ``cN_rsp_err`` keep the values of the last response of
-that client (all zero after core reset).
+that client. In the edges in which a core reset takes hold (up to the sixth
+``clk_core`` edge after ``rst_core_n`` falls) the fields may take the values
+of a lost response, and they are zero from then until the next response.
 
 ``cN_slot`` advances by one (modulo 16) every cycle while ``cN_ready`` is 1,
 and shows 0 while ``cN_ready`` is 0. All four clients see the same slot.
@@ -186,21 +189,24 @@ Port           Dir  Width  Description
 ``reg_addr``   in   16     register address (one address per 32-bit register)
 ``reg_wdata``  in   32     write data
 ``reg_ack``    out  1      access done
-``reg_rdata``  out  32     read data, valid while ``reg_ack`` is 1
+``reg_rdata``  out  32     read data, valid while ``reg_ack`` is 1; 0 at the
+                           acknowledge of a write
 =============  ===  =====  ==================================================
 
 An access to a core-domain register crosses to ``clk_core`` and back, and
-takes up to about 12 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``. An
-access to ``REG_STATUS`` is served in the register domain. An address that
-holds no register reads 0 and ignores writes, and is acknowledged like any
-other.
+takes at most 12 ``clk_reg`` cycles from the rise of ``reg_req`` to the rise
+of ``reg_ack``, unless core reset holds the access (section 1.3). An access
+to ``REG_STATUS`` is served in the register domain. An address that holds no
+register reads 0 and ignores writes, and is acknowledged like any other. In
+every register of sections 3 and 4, bits not listed read 0 and are ignored
+when written.
 
 3.1 Top register map
 --------------------
 
 The registers of the top are listed in the following table. RW registers read
 back what was written. A counter marked "clear on write" is cleared by a
-write of any value. Bits not listed read 0.
+write of any value. Write-only registers read 0.
 
 ===============  ============  ====  =========================================================
 Address          Name          Type  Contents
@@ -281,14 +287,17 @@ a        Name             Type  Contents
                                 [32i+31:32i]; word 0 opens an entry
 0x10     STAGE_COMMIT     W     [7:0] first row, [16:8] row count (1 to 256): commit the
                                 open entry
-0x11     STAGE_STATUS     R     [3:0] free entries; [8] last commit taken; [9] fill open;
-                                [10] fill broken; [11] drain busy
+0x11     STAGE_STATUS     R     [3:0] free entries; [8] last commit taken; [9] an entry
+                                is open for the fill; [10] fill broken; [11] drain busy;
+                                a commit, taken or refused, clears [9] and [10]
 0x12     STAGE_REFUSED    RW    [15:0] refused commits, saturating, clear on write
 0x18     SCRUB_CTRL       RW    [0] scrub enable (1 after reset); [31:16] sweep interval in
                                 cycles (4000 after reset)
-0x19     SCRUB_STATUS     R     [0] sweep in progress; [15:8] next row; [31:16] completed
-                                sweeps, wrapping
-0x1A     SCRUB_LAST       R     [15:0] cycles taken by the last completed sweep
+0x19     SCRUB_STATUS     R     [0] sweep in progress; [15:8] next row, 0 once row 255
+                                has been read, while the sweep's last reads are decoded;
+                                [31:16] completed sweeps, wrapping
+0x1A     SCRUB_LAST       R     [15:0] cycles taken by the last completed sweep,
+                                saturating at 0xFFFF
 0x1B     SCRUB_CORRECTED  RW    [15:0] rows corrected and written back by the scrubber,
                                 saturating, clear on write
 0x1C     SCRUB_UNCORR     RW    [15:0] rows read by the scrubber with an uncorrectable
@@ -308,9 +317,11 @@ with bit 8 set to 0.
 ------------------
 
 A write to STAGE_WORD 0 opens an entry: the entry already open is reused, or
-else a free entry is taken. If no entry is free, the fill is broken. Words 1
-to 15 must follow in order; a word written out of order, or with no entry
-open, marks the fill broken. A write to STAGE_COMMIT is taken only if an
+else a free entry is taken. If no entry is free, the fill is broken. A write
+to STAGE_WORD 0 that opens an entry starts a new fill and clears the broken
+mark. Words 1 to 15 must follow in order; a word written out of order, or
+with no entry open, marks the fill broken (in the second case with
+STAGE_STATUS[9] at 0). A write to STAGE_COMMIT is taken only if an
 entry is open, all 16 words were written in order and the fill is not broken,
 and the row count is 1 to 256. A commit that is taken sets STAGE_STATUS bit 8,
 queues the entry for draining, and ends the fill. A commit that is refused
@@ -372,7 +383,10 @@ write-back, so each row counts at most once in a sweep. A row with an
 uncorrectable codeword is not written and counts in SCRUB_UNCORR. At the end
 of a sweep SCRUB_LAST is set to the number of cycles since its start. With
 scrub enable 0, no sweep starts, and a sweep in progress stops after its
-current row.
+current row and ends there. SCRUB_STATUS[0] then clears, and the completed
+count and SCRUB_LAST keep their values. The next sweep starts at row 0 once
+the enable is 1 and the interval has passed since the stopped sweep's
+start.
 
 A bank at 90% client load has about 400 idle cycles in 4,000. A sweep
 needs one for each row not written by staging, plus one for each row written
@@ -400,7 +414,9 @@ Port              Dir  Width  Description
 ``req_valid``     in   1      client read request for the bank
 ``req_row``       in   8      row to read
 ``rsp_valid``     out  1      read response present, three cycles after the request
-``rsp_data``      out  512    corrected row; holds its value when ``rsp_valid`` is 0
+``rsp_data``      out  512    corrected row; holds its value when ``rsp_valid`` is 0; at
+                              the edge at which the partition's reset takes hold it
+                              loads a read whose response is lost; never cleared by reset
 ``rsp_uncorr``    out  8      codeword k uncorrectable
 ``rsp_corr``      out  1      a single-bit error was corrected
 ``cfg_valid``     in   1      configuration access, one cycle
@@ -416,9 +432,12 @@ Port              Dir  Width  Description
 
 A request present on ``req_valid`` and ``req_row`` in the cycle before edge
 E2 is registered at E2 and read at E3, and its response is registered at E5
-and present on ``rsp_*`` in the cycle after E5. The partition leaves reset
-two cycles after ``rst_core_n`` rises; ``cfg_ready`` and ``rsp_valid`` are 0
-in reset.
+and present on ``rsp_*`` in the cycle after E5. Requests and configuration
+accesses sampled at the first and second edges that see ``rst_core_n`` high
+are ignored, and they are taken from the third. ``cfg_ready`` and
+``rsp_valid`` are 0 in reset. ``rst_core_n`` of the partition must be held
+low for at least three ``clk_core`` cycles (the top holds it for the whole
+core reset).
 
 6. Scan
 =======

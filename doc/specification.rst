@@ -493,10 +493,11 @@ from their reset value, also after power-up.
 ------------------
 
 Register reset alone clears the register block and the register side of the
-crossing and ends any access without an acknowledge. The host must lower
-``reg_req`` during it, and the port takes an access only after sampling
-``reg_req`` low, so a request held high through the reset is never taken
-again. An access that the core had already taken is finished by the core
+crossing and ends any access without an acknowledge, except one that
+finishes at the first or second ``clk_reg`` edge after the fall. The host
+lowers ``reg_req`` during it (Lihir-ADM interface, section 1.2), and the
+port takes an access only after sampling ``reg_req`` low, so a request held
+high through the reset is never taken again. An access that the core had already taken is finished by the core
 exactly once, and the core side returns to idle when it sees the request
 level low. The core keeps serving the clients.
 
@@ -1175,9 +1176,8 @@ The first model found two cases that the interface did not cover, and both
 are now host rules (Lihir-ADM interface, section 1.2). A host that raised
 ``reg_req`` as soon as ``rst_reg_n`` rose, before the port had left reset
 and sampled the request low, waited forever. The port now samples
-``reg_req`` during its own reset as well, and the host holds it low while
-``rst_reg_n`` is low, so such an access is taken when the port leaves
-reset. The model checks that no access is taken twice. A fill whose word 0 was
+``reg_req`` during its own reset as well, and the host lowers it during
+the reset, so such an access is taken when the port leaves reset. The model checks that no access is taken twice. A fill whose word 0 was
 cut by register reset before the core took it, followed by word 1 and a
 commit, wrote word 0 of the earlier fill beside word 1 of the new one, so a
 fill interrupted by register reset is started again at word 0. Rules that
