@@ -73,7 +73,7 @@ ci-docs:
 ci-checks: place-adm_bank
 	$(MAKE) xcheck-lihir_adm xcheck-adm_bank xcheck-selftest scan-flush-adm_bank scan-flush-selftest \
 	  cell-checks-selftest gate-edge-check-selftest prove-writer-word prove-writer-word-selftest \
-	  check-return-routes-selftest
+	  check-return-routes-selftest ADM_BANK_SCAN_NETLIST=$(BUILD)/adm_bank/5_place.v
 	$(MAKE) check-lone-vias-adm_bank check-lone-vias-selftest LONE_VIA_ADM_BANK_DEF=$(BUILD)/adm_bank/5_place.def
 
 ci-function:
@@ -98,7 +98,7 @@ SIGNOFF_STEPS := prove-writer-word layout-adm_bank check-lone-vias-adm_bank chec
                  check-lone-vias-selftest-lihir_adm \
                  flat-timing-lihir_adm checks kit-update-check signoff-adm_bank-eco check-macros-kept-adm_bank \
                  check-macros-kept-selftest check-lone-vias-adm_bank-eco eco-banned-adm_bank vt-share-eco-adm_bank \
-                 signoff-lihir_adm-eco check-lone-vias-lihir_adm-eco \
+                 signoff-lihir_adm-eco check-lone-vias-lihir_adm-eco checks-eco \
                  check-macros-kept-lihir_adm eco-banned-lihir_adm vt-share-eco-lihir_adm flat-timing-eco-lihir_adm \
                  check-reserved-tracks-lihir_adm check-reserved-tracks-eco-lihir_adm check-reserved-tracks-selftest \
                  return-routes-lihir_adm return-routes-lihir_adm-eco

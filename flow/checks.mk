@@ -10,14 +10,20 @@ ICG_MODEL    := tb/cells/ICGx2_ASAP7_75t_R.v
 MACRO_MODELS := $(wildcard tb/macros/*.v)
 MACRO_NAMES  := $(basename $(notdir $(MACRO_MODELS)))
 
-# Netlists with scan and their chains files
-ADM_BANK_SCAN_NETLIST  ?= $(BUILD)/adm_bank/5_place.v
+# Delivered netlists and their chains files. CI, which routes nothing,
+# passes the placed partition instead.
+ADM_BANK_SCAN_NETLIST  ?= $(BUILD)/adm_bank/final.v
 ADM_BANK_SCAN_CHAINS   ?= $(BUILD)/adm_bank/scan_chains.json
-LIHIR_ADM_SCAN_NETLIST ?= $(BUILD)/lihir_adm/5_place.v
+LIHIR_ADM_SCAN_NETLIST ?= $(BUILD)/lihir_adm/final.v
 LIHIR_ADM_SCAN_CHAINS  ?= $(BUILD)/lihir_adm/scan_chains.json
 
-# The top's placed netlist for the reset check, banks from their own
-LIHIR_ADM_XCHECK_NETLIST ?= $(BUILD)/lihir_adm/3_place.v
+# The top's netlist for the reset check, banks from their own
+LIHIR_ADM_XCHECK_NETLIST ?= $(BUILD)/lihir_adm/final.v
+
+# The ECO keeps every scan flop and its chain order, so its netlists are
+# checked against the frozen chains files
+ADM_BANK_ECO_NETLIST  ?= $(BUILD)/adm_bank_eco/final.v
+LIHIR_ADM_ECO_NETLIST ?= $(BUILD)/lihir_adm_eco/final.v
 
 # Bank chains k sit at top scan bits 12b + k
 BANK_SCAN_OFFSETS := 0,12,24,36
@@ -30,6 +36,13 @@ checks:          checks-scan checks-reset checks-selftest vt-share-adm_bank vt-s
 checks-scan:     scan-flush-adm_bank scan-flush-lihir_adm
 checks-reset:    xcheck-lihir_adm xcheck-lihir_adm-netlist xcheck-adm_bank xcheck-adm_bank-netlist
 checks-selftest: scan-flush-selftest xcheck-selftest
+
+# Scan flush and reset check of both ECO netlists
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) scan-flush-adm_bank scan-flush-lihir_adm xcheck-adm_bank-netlist xcheck-lihir_adm-netlist \
+	  CHECKS_OUT=$(BUILD)/checks_eco ADM_BANK_SCAN_NETLIST=$(ADM_BANK_ECO_NETLIST) \
+	  LIHIR_ADM_SCAN_NETLIST=$(LIHIR_ADM_ECO_NETLIST) LIHIR_ADM_XCHECK_NETLIST=$(LIHIR_ADM_ECO_NETLIST)
 
 # ---------------------------------------------------------------------
 # Cell models

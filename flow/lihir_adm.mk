@@ -31,10 +31,10 @@ LIHIR_ADM_TRUNK_NDR ?= 0
 LIHIR_ADM_ROUTE_ADJUST ?= 0.2
 LIHIR_ADM_SCRIPTS  := flow/lihir_adm
 
-# Own checks read the scan-stitched placement
-LIHIR_ADM_SCAN_NETLIST   ?= $(LIHIR_ADM_OUT)/5_place.v
+# Own checks read the delivered netlist
+LIHIR_ADM_SCAN_NETLIST   ?= $(LIHIR_ADM_OUT)/final.v
 LIHIR_ADM_SCAN_CHAINS    ?= $(LIHIR_ADM_OUT)/scan_chains.json
-LIHIR_ADM_XCHECK_NETLIST ?= $(LIHIR_ADM_OUT)/5_place.v
+LIHIR_ADM_XCHECK_NETLIST ?= $(LIHIR_ADM_OUT)/final.v
 LIHIR_ADM_SUMS     := $(LIHIR_ADM_OUT)/sums
 LIHIR_ADM_RULES    := flow/lihir_adm.rules.json
 OPENROAD           ?= openroad
