@@ -68,8 +68,7 @@
       "+test=reg_reset +seed=9",
       "+test=both_resets +seed=10",
       "+test=random +seed=11",
-      "+test=random +seed=12",
-      "+test=instr_reset +seed=13"
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

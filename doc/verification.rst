@@ -50,6 +50,18 @@ Run                  Checks                                                     
 ``random``           random traffic and register accesses, two seeds              \-          pass
 ===================  ===========================================================  ==========  =======
 
+The run of a core reset that meets a pending instruction write stands in
+an extra bench (``tests/cases/lihir_adm_reset_tb.sv``), because the top
+bench is locked with its twelve runs. The extra bench is the top bench
+with that run added. Its run, ``+test=instr_reset +seed=13``, holds eight
+cases (one, two or all four clients busy, the 16-cycle reset 200 cycles
+after the write or 0 to 5 ``clk_reg`` cycles after its acknowledge), and
+requires that nothing is pending afterwards and that every client reads
+the new word. The sign-off's coverage and mutant checks of the top run it
+with the bench, and its bench check does not. ``make bench-instr-reset``
+runs it in the simulator, and ``make bench-instr-reset-selftest`` shows it
+failing on the RTL before the mend, at client 0's read of index 5.
+
 Every run passes in the sign-off bench check of both levels. The scrub run
 gives 3,330 cycles with seed 2. With the scrubber's earlier rule of one
 read in flight it gave 4,031, over the target, and over 20 seeds of the run
@@ -141,8 +153,8 @@ Murphi models of ``model/`` check the register transaction and the bank
 pipeline (specification, section 14).
 
 The sign-off command's coverage and mutant checks run the same twelve runs
-on the RTL of each level. Their results on the bench of this table are
-listed below.
+on the RTL of each level, and the extra bench's run at the top. Their
+results are listed below.
 
 ==========  =================  ================  ===================  ==================
 Level       Lines              Branches          Mutants caught       Control mutants
