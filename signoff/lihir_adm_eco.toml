@@ -46,14 +46,16 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 # patched netlist is proved equal to the frozen one register by register
 # (make eco-equiv-lihir_adm), and equiv proves the final netlist against
 # the frozen synthesized one. The clock tree keeps its cells, places
-# and sinks, but three root buffers of gated response branches take a
+# and sinks, but five root buffers of gated response branches take a
 # slower master in place (make eco-lihir_adm, stage 7_skew): the kit's
-# wire capacitance left their port registers up to 52.4 ps before the
-# mean at SS, over the 45.45 ps limit.
+# wire capacitance left their port registers up to 41.8 ps before the
+# mean at SS in the flow's timing, which the sign-off reads about 1.15
+# times wider, against the 45.45 ps limit.
 [frozen]
 start  = "build/lihir_adm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clkbuf_0__08822_", "clkbuf_0__08842__north0", "clkbuf_0__08882__north0"]
+except = ["clkbuf_0__08823__north1", "clkbuf_0__08826__north1", "clkbuf_0__08870__south2", "clkbuf_0__08875__north1",
+          "clkbuf_0__08890__north1"]
 reason = "the kit update bans cells whose functions exist only at xp33; eco/decompose.txt replaces each by two legal cells, proved equal to the frozen netlist before repair. The excepted clock buffers are resized in place (same places, inputs and sinks) because the kit's 10% wire capacitance spread the port registers' clock arrivals beyond 5% of the period"
 
 # ---------------------------------------------------------------------
