@@ -347,10 +347,15 @@ following table.
        1 and 2 (227 and 2,649 tracks over the adjusted capacity), and
        22.95 and 22.14 um did not. The third placement (seed 3) left 43
        edges short of tracks (1,538 tracks over), and one rebuild with the
-       west pins in another form failed with 13 edges short: the chosen
-       outline passes in two placements of three, and the committed layout
-       is one that passed. Stays open as a weakness of the outline.
-     - runs/lihir_adm_outline_east.rst, runs 4m to 4r
+       west pins in another form failed with 13 edges short. After the
+       core-reset change the flow of release 1.2 no longer passed on
+       another machine of its kind (14,027 edges short with seed 1), and
+       with the same settings five seeds left 2 to 11,298 edges short;
+       seeds 3 and 5 pass with a global-route reserve of 0.15 in place of
+       0.20, and the flow now uses seed 3 and 0.15. Stays open as a
+       weakness of the outline, whose layouts also depend on the host.
+     - runs/lihir_adm_outline_east.rst, runs 4m to 4r;
+       runs/lihir_adm_rebuild.rst
    * - P2
      - The 13.4 um column between the upper copy and the partition carries
        the write word up to ``wd_in`` and the read word up to the strip past

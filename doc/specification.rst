@@ -600,9 +600,9 @@ partition        187.06 x 91.26    the signed-off partition of release 1.1, unch
 channels         10.42 and 9.99    vertical at least 10 um on the 0.432 um column grid, horizontal
                                    37 rows (limit 12 um)
 client strip     24.3 (90 rows)    the thinnest strip whose top global route, with the tree and
-                                   repair in place, ends with no gcell edge short of tracks in two
-                                   placements of three (seed 3 left 43 edges short); 22.95 um
-                                   left 14,848 tracks over the
+                                   repair in place, ends with no gcell edge short of tracks, with
+                                   placement seed 3 and a reserve of 0.15 (Top rebuild for the
+                                   core-reset change); 22.95 um left 14,848 tracks over the
                                    adjusted capacity, and 22.14 um failed (Outline attempt 4)
 copy strip       48.8 and 49.0     what the 2:1 width leaves; at least the copy, its halos and a
                                    4 um column (39.41 um)

@@ -21,14 +21,17 @@ LIHIR_ADM_COPY_ROWS ?= channel
 LIHIR_ADM_PLACE_DENSITY ?= 0.50
 LIHIR_ADM_PIN_SPREAD ?= bank
 LIHIR_ADM_MOUTH ?= 0.0
-LIHIR_ADM_PLACE_SEED ?= 1
+# Seed 3 and a 15% global-route reserve: with seed 1 the repair after the
+# tree raised the nets across the die's centre line from 3,022 to 4,138,
+# and the first global route stopped (runs/lihir_adm_rebuild.rst)
+LIHIR_ADM_PLACE_SEED ?= 3
 LIHIR_ADM_RETURN_REPEATERS ?= 1
 LIHIR_ADM_STRIP_ROWS ?= 90
 LIHIR_ADM_REPEATERS ?= 0
 LIHIR_ADM_RETURN_ROWS ?= 20
 LIHIR_ADM_PIN_GAP_ROWS ?= 4
 LIHIR_ADM_TRUNK_NDR ?= 0
-LIHIR_ADM_ROUTE_ADJUST ?= 0.2
+LIHIR_ADM_ROUTE_ADJUST ?= 0.15
 LIHIR_ADM_SCRIPTS  := flow/lihir_adm
 
 # Own checks read the delivered netlist

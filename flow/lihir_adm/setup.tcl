@@ -66,7 +66,7 @@ set clock_layers  M4-M7
 # Placement
 # ---------------------------------------------------------------------
 set place_density [expr {[info exists ::env(LIHIR_ADM_PLACE_DENSITY)] ? $::env(LIHIR_ADM_PLACE_DENSITY) : 0.50}]
-set place_seed    [expr {[info exists ::env(LIHIR_ADM_PLACE_SEED)] ? $::env(LIHIR_ADM_PLACE_SEED) : 1}]
+set place_seed    [expr {[info exists ::env(LIHIR_ADM_PLACE_SEED)] ? $::env(LIHIR_ADM_PLACE_SEED) : 3}]
 set pin_anchors   [expr {[info exists ::env(LIHIR_ADM_PIN_ANCHORS)] ? $::env(LIHIR_ADM_PIN_ANCHORS) : 0}]
 set pin_plan      [expr {[info exists ::env(LIHIR_ADM_PIN_PLAN)] ? $::env(LIHIR_ADM_PIN_PLAN) : "flow"}]
 set client_pin_pitch  0.144
@@ -128,7 +128,7 @@ set macro_hold_margin 15.0
 # Routing
 # ---------------------------------------------------------------------
 set extraction_rules $platform/rcx_patterns.rules
-set route_adjustment [expr {[info exists ::env(LIHIR_ADM_ROUTE_ADJUST)] ? $::env(LIHIR_ADM_ROUTE_ADJUST) : 0.2}]
+set route_adjustment [expr {[info exists ::env(LIHIR_ADM_ROUTE_ADJUST)] ? $::env(LIHIR_ADM_ROUTE_ADJUST) : 0.15}]
 
 # Decap cells fill the rows before detailed routing, because they draw
 # M1 that routed wires would have to clear
