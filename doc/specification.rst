@@ -892,8 +892,8 @@ In the client strips the rows' M2-to-M7 via stacks stand at every eighth
 strap pair only, 30.7 um apart per rail, because full stacks block the
 strips' horizontal layers. Each thinned stack keeps its M2-to-M3 via, and an
 M3 wire along each strap column ties those vias to the column's full stacks,
-so that no rail runs 30.7 um from its feed. On the layout of 91ae04f, with
-the copies on both sides, the cluster draws 326.8 mW in the full-load
+so that no rail runs 30.7 um from its feed. On the layout of cb53242, with
+the copies on both sides, the cluster draws 327.0 mW in the full-load
 workload and drops 1.67% on VDD and 1.62% on VSS (sign-off run of that
 layout; 1.70% and 1.61% on the layout of release 1.1).
 
@@ -1073,13 +1073,13 @@ sign-off count only.
 =========  ==================================  ==========================================
 Level      Cells                               Measured on
 =========  ==================================  ==========================================
-adm_bank   13,642 synthesized, 16,188 routed   synthesis of the RTL of 36ec457, routed
-                                               layout of a7564bf (standard cells without
+adm_bank   13,642 synthesized, 16,188 routed   synthesis of the RTL of d8d9d81, routed
+                                               layout of cb53242 (standard cells without
                                                taps and fill)
-lihir_adm  20,213 synthesized, 45,534 routed   synthesis of the RTL of 36ec457, routed
-                                               layout of a7564bf (the routed count holds
+lihir_adm  20,359 synthesized, 43,850 routed   synthesis of the RTL of d8d9d81, routed
+                                               layout of cb53242 (the routed count holds
                                                the tree, repair and hold cells)
-cluster    about 110,000 routed                4 x 16,188 + 45,534
+cluster    about 109,000 routed                4 x 16,188 + 43,850
 =========  ==================================  ==========================================
 
 13. Kit-update ECO

@@ -53,7 +53,18 @@ lihir_adm  91ae04f     sign-off             +11.9     0         +16.4 FF   0    
 lihir_adm  see record  global route, 4r      \-        \-        \-         1,538     \-   \-      lihir_adm_outline_east.rst
 lihir_adm  5795265     ECO SO, clocks fail  +16.4     0         +16.6 FF   0         0    43,158  lihir_adm_outline_east.rst
 lihir_adm  2d6699a     ECO sign-off         +16.4     0         +16.6 FF   0         0    43,158  lihir_adm_outline_east.rst
+lihir_adm  see record  global route, 1.2    \-        \-        \-         14,027    \-   \-      lihir_adm_rebuild.rst
+lihir_adm  see record  global route, s1     \-        \-        \-         11,298    \-   \-      lihir_adm_rebuild.rst
+lihir_adm  see record  global route, s3     \-        \-        \-         7         \-   \-      lihir_adm_rebuild.rst
+lihir_adm  see record  routed, s3a          +17.4     0         +16.7 FF   0         0    43,850  lihir_adm_rebuild.rst
+lihir_adm  see record  routed, s5a          +10.5     0         +16.5 FF   0         0    43,532  lihir_adm_rebuild.rst
+adm_bank   cb53242     SO, both forms       +66.2     0         +5.2 FF    0         0    16,188  lihir_adm_rebuild.rst
+lihir_adm  cb53242     sign-off             +17.4     0         +16.7 FF   0         0    43,850  lihir_adm_rebuild.rst
+lihir_adm  cb53242     ECO sign-off         +44.7     0         +17.1 FF   0         0    47,462  lihir_adm_rebuild.rst
 =========  ==========  ===================  ========  ========  =========  ========  ===  ======  ========================
+
+The overflow of the rows 1.2, s1 and s3 counts gcell edges short of
+tracks at the first global route, which stopped there.
 
 The top's global-route runs a to d of the congestion record used scratch
 settings (strip height, pin placement, repeaters); only the defaults of
