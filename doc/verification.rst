@@ -154,12 +154,12 @@ pipeline (specification, section 14).
 
 The sign-off command's coverage and mutant checks run the same twelve runs
 on the RTL of each level, and the extra bench's run at the top. Their
-results are listed below.
+results in the ``make signoff`` run of commit cb53242 are listed below.
 
 ==========  =================  ================  ===================  ==================
 Level       Lines              Branches          Mutants caught       Control mutants
 ==========  =================  ================  ===================  ==================
-lihir_adm   99.65% (575/577)   99.58% (239/240)  29 of 30 (bar 26)    20 of 20 (bar 14)
+lihir_adm   99.66% (587/589)   99.59% (243/244)  29 of 30 (bar 26)    20 of 20 (bar 14)
 adm_bank    100% (227/227)     100% (105/105)    29 of 30 (bar 26)    20 of 20 (bar 14)
 ==========  =================  ================  ===================  ==================
 
