@@ -157,6 +157,32 @@ SS in the flow. The ECO's ``[frozen]`` table excepts those five buffers.
 The ECO's final flow timing read setup +21.7 ps at SS and hold +17.8 ps at
 FF.
 
+The ECO's one-site padding on the right of ``OAI31xp67`` was added for two
+M2 end-of-line markers on release 1.2's layout (Outline attempt 4, section
+5). A trial of the ECO without it ran in a scratch worktree of commit
+5bb064d with the frozen builds copied in and the padding's command left
+out of ``flow/lihir_adm_eco/setup.tcl``, at 4 threads. Every stage routed
+with 0 router violations, and the later routes needed fewer rip-up rounds.
+The trial's figures are listed in the following table, with those of the
+flow's ECO.
+
+===============================  ==============  ==============
+Figure                           With padding    Without
+===============================  ==============  ==============
+flow final setup, SS (ps)        +21.7           +11.5
+flow final hold, FF (ps)         +17.8           +17.7
+sign-off setup, SS (ps) (1)      +44.7           +38.1
+sign-off hold, FF (ps) (1)       +17.1           +17.2
+port skew, clk_core, SS (ps)     41.9            44.3
+placed cells                     47,462          46,933
+===============================  ==============  ==============
+
+(1) ``signoff run signoff/lihir_adm_eco.toml --only slack,clocks`` for the
+trial, the whole run of section 6 for the flow's ECO.
+
+The trial's DRC, IR drop and own checks were not run. The padding stays
+in the flow, since the signed-off ECO was built with it.
+
 
 6. Sign-off
 ===========
@@ -229,7 +255,7 @@ eco-signal-image-lihir_adm`` with ``IMAGE_WIDTH=1000``) is pictured below.
 
 * The cause of the difference between machines was not found, and the
   outline's margin at global route stays small (design review, P1).
-* The ECO's padding of ``OAI31xp67`` was not tried without on this
-  layout.
+* The ECO without the padding of ``OAI31xp67`` was not signed off as a
+  whole (section 5).
 * The port registers' clock spread has 1.8 ps of margin on the frozen
   top (43.7 ps against 45.45 ps) and 3.6 ps on the ECO.
