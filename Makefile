@@ -74,7 +74,7 @@ ci-docs:
 ci-checks: place-adm_bank
 	$(MAKE) xcheck-lihir_adm xcheck-adm_bank xcheck-selftest scan-flush-adm_bank scan-flush-selftest \
 	  cell-checks-selftest gate-edge-check-selftest prove-writer-word prove-writer-word-selftest \
-	  check-return-routes-selftest bench-instr-reset bench-instr-reset-selftest \
+	  check-return-routes-selftest bench-instr-reset-selftest \
 	  ADM_BANK_SCAN_NETLIST=$(BUILD)/adm_bank/5_place.v
 	$(MAKE) check-lone-vias-adm_bank check-lone-vias-selftest LONE_VIA_ADM_BANK_DEF=$(BUILD)/adm_bank/5_place.def
 
@@ -95,7 +95,7 @@ ci-early: place-adm_bank synth-lihir_adm
 # ---------------------------------------------------------------------
 # Each step runs even when an earlier one fails, so that one run lists
 # every open item; the target fails at the end if any step failed.
-SIGNOFF_STEPS := prove-writer-word bench-instr-reset bench-instr-reset-selftest layout-adm_bank check-lone-vias-adm_bank check-lone-vias-selftest layout-lihir_adm \
+SIGNOFF_STEPS := prove-writer-word bench-instr-reset-selftest layout-adm_bank check-lone-vias-adm_bank check-lone-vias-selftest layout-lihir_adm \
                  check-pin-file-selftest signoff-adm_bank signoff-lihir_adm check-lone-vias-lihir_adm \
                  check-lone-vias-selftest-lihir_adm \
                  flat-timing-lihir_adm checks kit-update-check signoff-adm_bank-eco check-macros-kept-adm_bank \

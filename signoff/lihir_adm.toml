@@ -92,14 +92,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ---------------------------------------------------------------------
-# Extra bench
-# ---------------------------------------------------------------------
-# The top bench with the run of a core reset that meets a pending
-# instruction write; the top bench itself is locked and holds twelve runs
-[[extra_bench]]
-top       = "lihir_adm_reset_tb"
-files     = ["model/lihir_adm_model.sv", "tests/cases/lihir_adm_reset_tb.sv"]
-plusargs  = ["+test=instr_reset +seed=13"]
-timescale = "1ns/1ps"

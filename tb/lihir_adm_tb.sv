@@ -436,6 +436,12 @@ module lihir_adm_tb;
   int   watch_hits [int];
   int   watch_from;
 
+  // instruction word that every response of one index must return
+  instr_t watch_word;
+  int     watch_index;
+  int     watch_word_from;
+  int     watch_word_hits [CLIENTS];
+
 
 
 
@@ -480,7 +486,10 @@ module lihir_adm_tb;
       "slot":        ops.test_slot();
       "staging":     ops.test_staging();
       "instr":       ops.test_instr();
-      "core_reset":  ops.test_core_reset();
+      "core_reset":  begin
+        ops.test_core_reset();
+        ops.test_instr_reset();
+      end
       "reg_reset":   ops.test_reg_reset();
       "both_resets": ops.test_both_resets();
       "random":      ops.test_random();
@@ -734,6 +743,13 @@ module lihir_adm_tb;
             if (rsp_data[c] != watch_data[256 * e.bank + e.row] || rsp_err[c][8:0] != '0) begin
               fail($sformatf("client %0d tag %0d: bank %0d row %0d does not hold its staging row",
                              c, e.tag, e.bank, e.row));
+            end
+          end
+          if (e.index == watch_index && e.e0 >= watch_word_from) begin
+            watch_word_hits[c]++;
+            if (rsp_instr[c] !== watch_word || rsp_err[c][9] !== 1'b0) begin
+              fail($sformatf("client %0d tag %0d edge %0d: index %0d returned %h err[9] %b, expected %h err[9] 0",
+                             c, e.tag, e.e0, e.index, rsp_instr[c], rsp_err[c][9], watch_word));
             end
           end
         end else begin
@@ -1329,6 +1345,8 @@ module lihir_adm_tb;
     first_core_held = 0;
     reg_releases = 0;
     watch_from = NEVER;
+    watch_index = -1;
+    watch_word_from = NEVER;
     core_releases = 0;
     if (!$value$plusargs("reg_timeout=%d", reg_timeout)) reg_timeout = 40;
     model = new();
@@ -2443,6 +2461,100 @@ module lihir_adm_tb;
     $display("%0d accesses cut by core reset, %0d held, %0d slot-0 requests", inflight_seen, held_seen, slot0_requests);
     if (slot0_requests < 4 * 36) fail("requests in the first slot after reset not sent");
     first_cycle_summary(1'b1, 1'b1);
+  endtask
+
+  // ===================================================================
+  // Test: core reset with an instruction write pending
+  // ===================================================================
+  // Core reset of minimum length. Every client reads the watched index
+  // from its first cycle out of reset.
+  task automatic instr_reset_pulse(instr_t new_word);
+    core_reset_on();
+    #(16 * reg_period);
+    watch_word = new_word;
+    watch_word_from = cycle;
+    for (int c = 0; c < CLIENTS; c++) begin
+      load_pct[c] = 100;
+      watch_word_hits[c] = 0;
+    end
+    core_reset_off();
+  endtask
+
+  // A negative offset reads INSTR_STATUS 200 cycles after the write and
+  // resets after it. Otherwise the reset falls that many clk_reg cycles
+  // after the host sees the INSTR_WRITE acknowledge.
+  task automatic instr_reset_case(bit [3:0] busy, int offset);
+    bit [31:0] value;
+    instr_t    old_word;
+    instr_t    new_word;
+    int        index;
+    int        rises;
+    index = 5;
+
+    // old word in every copy
+    set_load(0);
+    old_word = random_instr();
+    instr_store(index, old_word);
+    wait_instr_idle();
+
+    // busy clients read the index in every cycle, the others are idle
+    watch_word = old_word;
+    watch_index = index;
+    watch_word_from = cycle + 1;
+    for (int c = 0; c < CLIENTS; c++) begin
+      fixed_index[c] = index;
+      load_pct[c] = busy[c] ? 100 : 0;
+    end
+    wait_cycles(20);
+
+    // new word, pending in the busy copies
+    new_word = random_instr();
+    instr_fill(new_word);
+    rises = ready_rises;
+    if (offset < 0) begin
+      wr(INSTR_WRITE, 32'(index));
+      wait_cycles(200);
+      rd(INSTR_STATUS, value);
+      if (value != 32'(busy)) begin
+        fail($sformatf("INSTR_STATUS %h 200 cycles after the write with clients %b busy, expected %h",
+                       value, busy, 32'(busy)));
+      end
+      instr_reset_pulse(new_word);
+    end else begin
+      fork
+        wr(INSTR_WRITE, 32'(index));
+        begin
+          wait (reg_ack === 1'b1);
+          repeat (offset + 1) @(negedge clk_reg);
+          #($urandom_range(3999) / 1000.0);
+          instr_reset_pulse(new_word);
+        end
+      join
+    end
+
+    // nothing pending, new word from every client
+    wait_ready();
+    if (ready_rises != rises + 1) fail("cN_ready did not rise once after core reset");
+    rd(INSTR_STATUS, value);
+    if (value != 32'd0) fail($sformatf("INSTR_STATUS %h after core reset, expected 0", value));
+    wait_cycles(40);
+    set_load(0);
+    wait_cycles(12);
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (watch_word_hits[c] == 0) fail($sformatf("client %0d: no response for index %0d after core reset", c, index));
+    end
+    $display("busy clients %b, reset offset %0d: %0d %0d %0d %0d reads of index %0d after the reset",
+             busy, offset, watch_word_hits[0], watch_word_hits[1], watch_word_hits[2], watch_word_hits[3], index);
+  endtask
+
+  task automatic test_instr_reset();
+    bit [3:0] busy [8];
+    int       offset [8];
+    busy   = '{4'b0101, 4'b0101, 4'b0101, 4'b1010, 4'b1111, 4'b0001, 4'b1000, 4'b1111};
+    offset = '{-1,      0,       2,       -1,      -1,      1,       5,       0};
+    load_banks(0);
+    traffic = TRAFFIC_OWNED;
+    for (int i = 0; i < 8; i++) instr_reset_case(busy[i], offset[i]);
   endtask
 
   // ===================================================================
