@@ -541,10 +541,13 @@ Mode       Clocks                          ``scan_en``   Resets
 ``shift``  100 MHz on both                 1             held high
 =========  ==============================  ============  =======================
 
-Sign-off sets ``scan_en`` and the resets by case analysis in each mode. The
-flow's own constraints leave ``scan_en`` free, because with it held at 1 the
-timer passes no clock edge through a clock gate, and the flow would leave the
-gated flops untimed in shift and repair none of their hold. Every clock gate
+Sign-off holds ``scan_en`` at 0 in ``func`` and leaves it free in
+``shift``, and holds both resets high in ``shift`` (the partition has
+``rst_core_n`` alone). With ``scan_en`` free in ``shift``, its own paths to
+the SE pins are timed, and the gated flops are timed too, since with
+``scan_en`` held at 1 the timer passes no clock edge through a clock gate.
+The flow's own constraints leave ``scan_en`` free for the same reason, so
+that it repairs the hold of the shift paths. Every clock gate
 is the ICG wrapper with its SE pin on ``scan_en``, so every flop is clocked
 in shift. The wide registers with a load enable are clock-gated: the staging
 entry words and fields, the write buffer, the E5 response row in the
