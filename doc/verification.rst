@@ -41,7 +41,8 @@ Run                  Checks                                                     
                      incomplete fills, parity injection
 ``core_reset``       core reset in mid-traffic and mid-access, a client request   R7, R8      pass
                      in the first cycle of ``cN_ready`` and a register write in
-                     the first ``clk_reg`` cycle after release
+                     the first ``clk_reg`` cycle after release; eight core
+                     resets that meet a pending instruction write
 ``reg_reset``        register reset in mid-access, a write raised in the first    S5          pass
                      ``clk_reg`` cycle after release and read back, a request
                      held high through the reset (never taken)
@@ -50,17 +51,14 @@ Run                  Checks                                                     
 ``random``           random traffic and register accesses, two seeds              \-          pass
 ===================  ===========================================================  ==========  =======
 
-The run of a core reset that meets a pending instruction write stands in
-an extra bench (``tests/cases/lihir_adm_reset_tb.sv``), because the top
-bench is locked with its twelve runs. The extra bench is the top bench
-with that run added. Its run, ``+test=instr_reset +seed=13``, holds eight
-cases (one, two or all four clients busy, the 16-cycle reset 200 cycles
-after the write or 0 to 5 ``clk_reg`` cycles after its acknowledge), and
-requires that nothing is pending afterwards and that every client reads
-the new word. The sign-off's coverage and mutant checks of the top run it
-with the bench, and its bench check does not. ``make bench-instr-reset``
-runs it in the simulator, and ``make bench-instr-reset-selftest`` shows it
-failing on the RTL before the mend, at client 0's read of index 5.
+The ``core_reset`` run ends with eight cases of a core reset that meets a
+pending instruction write (one, two or all four clients busy, the 16-cycle
+reset 200 cycles after the write or 0 to 5 ``clk_reg`` cycles after its
+acknowledge), and requires that nothing is pending afterwards and that
+every client reads the new word. ``make bench-instr-reset-selftest`` runs
+it on the RTL before the mend of the instruction copies
+(``tests/cases/instr_reset_old_rtl.patch``) and requires it to fail, which
+it does at client 0's read of index 5.
 
 Every run passes in the sign-off bench check of both levels. The scrub run
 gives 3,330 cycles with seed 2. With the scrubber's earlier rule of one
@@ -153,8 +151,10 @@ Murphi models of ``model/`` check the register transaction and the bank
 pipeline (specification, section 14).
 
 The sign-off command's coverage and mutant checks run the same twelve runs
-on the RTL of each level, and the extra bench's run at the top. Their
-results in the ``make signoff`` run of commit cb53242 are listed below.
+on the RTL of each level. Their
+results are listed below: at the top, from the sign-off's function checks
+of both forms on the files of commit 2227d83; in the partition, from the
+``make signoff`` run of commit cb53242.
 
 ==========  =================  ================  ===================  ==================
 Level       Lines              Branches          Mutants caught       Control mutants

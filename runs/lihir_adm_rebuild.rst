@@ -250,7 +250,54 @@ eco-signal-image-lihir_adm`` with ``IMAGE_WIDTH=1000``) is pictured below.
 .. image:: images/lihir_adm_rebuild_eco_signal.png
    :width: 600
 
-7. Not done
+7. Core-reset cases in the top bench
+====================================
+
+The eight cases of a core reset that meets a pending instruction write
+first stood in an extra bench beside the locked top bench, whose bench
+check, netlist simulations and release run did not run them. The locked
+top bench now holds them at the end of its ``core_reset`` run (``+test=core_reset +seed=8``), with its twelve runs unchanged, and the project
+took that copy and dropped the extra bench (commit 2227d83). No layout
+was run again.
+
+The sign-off's function checks of both top configurations were run on
+the files of commit 2227d83, whose working tree held one more change, the
+wording of specification section 7.1 (commit 5f3e332), with the layouts
+and netlists of section 6 in the build folder::
+
+    signoff run signoff/lihir_adm.toml --only lock,design,bench,gatesim,coverage,mutants
+    signoff run signoff/lihir_adm_eco.toml --only lock,design,bench,gatesim,coverage,mutants
+
+Both ended SIGNOFF PARTIAL with the six checks passed. Their results are
+listed in the following table; the two columns are equal.
+
+===========  ====================================================  ====================================================
+Check        ``lihir_adm``                                         ``lihir_adm-eco``
+===========  ====================================================  ====================================================
+lock         3 of 3                                                2 of 2
+design       14 of 14                                              14 of 14
+bench        16 of 16 items, 63 s                                  16 of 16 items, 66 s
+coverage     lines 587 of 589, branches 243 of 244                 lines 587 of 589, branches 243 of 244
+gatesim      24 of 24 (synthesized and final netlist, each run     24 of 24, 292 s
+             from three random starts and all ones), 282 s
+mutants      29 of 30 (survivor 22, the staging word gate's        29 of 30 (survivor 22), 20 of 20 control
+             inverted clock), 20 of 20 control
+===========  ====================================================  ====================================================
+
+Every log of the ``core_reset`` run that these checks wrote in each
+configuration (the bench check's, the coverage check's, two of the mutant
+check's and the eight netlist runs) prints the eight cases and BENCH PASS; each client read
+index 5 85 to 88 times after each reset. The bench figures equal the
+record (3,040 bits a cycle, 7 cycles, a scrub sweep of 3,330 cycles,
+22,073 bench cycles).
+
+``make bench-instr-reset-selftest`` ran the ``core_reset`` run in the
+simulator on the RTL before the mend
+(``tests/cases/instr_reset_old_rtl.patch``), and it failed at client 0's read of index 5 (tag 102, edge
+30,304); the same run on the RTL of commit 2227d83 with the same hook
+passed.
+
+8. Not done
 ===========
 
 * The cause of the difference between machines was not found, and the
